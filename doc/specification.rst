@@ -1,0 +1,443 @@
+..
+   ===========================================================================
+   specification.rst : Crawfish-FECD functional and physical specification
+   ===========================================================================
+
+=====================================
+Crawfish-FECD Specification
+=====================================
+
+Crawfish-FECD is the staircase FEC decoder of one 200G lane. It takes 256
+soft positions a cycle from the gearbox at 1.0 GHz, de-interleaves the four
+streams of the lane, decodes each stream in its own slice and returns 256
+corrected hard bits a cycle. The block is built in ASAP7 as the top level
+``fecd`` over four hardened copies of ``fecd_slice``, with 32 SRAMs of the
+type fakeram7_64x256. Rev B of the top, ``fecd_revb``, has the same RTL and
+slice database on a shorter outline.
+
+The ports and registers, the register-port protocol and the behaviour of
+each reset are given in the Crawfish-FECD Interface Specification. This
+document defines the function, the microarchitecture, the floorplan and the
+clocking.
+
+1. Lane Code
+============
+
+1.1 Staircase blocks
+--------------------
+
+Each of the four streams is a staircase code of 64 x 64-position blocks
+B(j). Row r of the pair [transpose(B(j-1)) B(j)] is a codeword of an
+extended Hamming (128,120) code. Positions 0 to 63 of codeword r of pair j-1
+are column r of B(j-1), so position i is B(j-1)[i][r]. Positions 64 to 127
+are row r of B(j), so position 64+c is B(j)[r][c]. A pair is named by its
+left block, and codeword r of pair L is written (L, r).
+
+The eight parity positions are 120 to 127, the last eight columns of each
+block row. A block row carries 56 information positions, so the rate is 7/8.
+
+1.2 Parity-check matrix
+-----------------------
+
+The parity-check matrix H has 8 rows and 128 columns. Every column has odd
+weight, and all 128 odd-weight 8-bit values are used once. The column of
+position p is the value h(p) defined below, with bit k of h(p) in row k.
+
+.. table:: Columns of the parity-check matrix
+
+   =============  ===========================================================
+   Position p     h(p)
+   =============  ===========================================================
+   0 to 119       the (p+1)-th smallest 8-bit value of odd weight 3, 5 or 7
+   120 to 127     1 << (p - 120)
+   =============  ===========================================================
+
+The first columns are h(0) = 0x07, h(1) = 0x0B, h(2) = 0x0D, h(3) = 0x0E,
+h(4) = 0x13, and the last information column is h(119) = 0xFE. The syndrome
+of a received codeword is the XOR of h(p) over the positions p whose hard
+bit is 1. A single error gives an odd syndrome s, and the position in error
+is the unique p with h(p) = s, written pos(s). Two errors give an even,
+non-zero syndrome.
+
+1.3 Positions and lanes
+-----------------------
+
+A position is 4 bits. Bit 0 is the hard bit and bits 3 to 1 are the
+reliability, where 0 is least reliable. An input word holds 256 positions,
+and position k is in_data[4k+3:4k]. Lane l is positions 64l to 64l+63 and
+carries stream l, so position 64l+c of a word is column c of a row of a
+block of stream l. The output word holds one hard bit per position, and
+out_data[64l+c] is column c of the corresponding row of stream l.
+
+1.4 Transmitter skew and start marker
+-------------------------------------
+
+The transmitter delays stream l by 32l valid words, so lane l of input word
+n carries the row of stream l that was due at word n-32l. The receiver
+delays lane l by 32(3-l)+2 valid words, so all four streams leave the
+de-interleaver aligned, with row r of block j of every stream in one word.
+in_start is asserted with the input word whose lane 0 carries row 0 of a
+block, once every 64 valid words.
+
+1.5 Valid words and the gearbox rule
+------------------------------------
+
+Every unit advances one step per valid input word and holds in a cycle
+without one, so the output bits depend only on the sequence of valid words.
+The gearbox delivers at most three idle cycles in any 28 consecutive cycles.
+This covers the line rate of 228.57 Gb/s (25 valid cycles in 28) and the
+sustained test rate of 9 valid cycles in 10. The latency bound of section 8
+is stated under this rule. Gaps that break the rule change only the latency.
+
+2. Top Level
+============
+
+2.1 Data flow
+-------------
+
+The input register takes in_valid, in_start and in_data at the west edge in
+every cycle. The lane bus carries the four lanes east along the south band
+to the SRAM pair of each lane, with one more register stage at the pair.
+Each lane has a de-interleaver of two SRAMs. The de-interleaved row of each
+lane is registered in the datapath gap under its slice and drives the
+slice's row input. The slices return 64 corrected hard bits each, which the
+output stage in the north band registers and joins into out_data in input
+position order, with out_valid and out_start.
+
+2.2 De-interleaver
+------------------
+
+Lane l has the delay D(l) = 32(3-l)+2 valid words, which is 98, 66, 34 and 2
+for lanes 0 to 3. Each lane has two 64x256 SRAMs, even and odd. At valid
+word n the lane data of word n is written to SRAM (n mod 2) at address
+floor(n/2) mod (D/2), and the other SRAM is read at address
+floor((n+1)/2) mod (D/2), which holds the lane data of word n+1-D. The read
+data is held by the macro until its next read and is taken into the row
+register at valid word n+1, which gives the delay of D words. Lane 0 uses
+49 addresses of each SRAM and lane 3 one.
+
+in_start is delayed by 98 valid words in a shift register of flags, so that
+row_start reaches every slice with row 0 of a block. After a core reset the
+flags are clear, so no slice starts before the first accepted in_start has
+passed the delay, and every row that a started slice receives was written
+after the reset.
+
+2.3 Output and status
+---------------------
+
+out_data, out_valid and out_start are the slices' dec_data, dec_valid and
+dec_start, registered twice: once in the north band above each slice and
+once at the east edge. The four slices run in lock step, so slice 0's
+dec_valid and dec_start stand for all four.
+
+The status outputs are registered at the north edge in the core domain.
+st_valid pulses once per block period with the slices' ev_valid. With it,
+st_corrected carries the sum of the four slices' ev_corrected, and
+st_uncorrected is set when any slice reports a non-zero ev_uncorrected.
+st_sync is slice 0's ev_sync, high while decoded output is being delivered.
+
+2.4 Counters and settings
+-------------------------
+
+The core domain keeps six 32-bit wrapping counters, listed in the
+Interface Specification, which add the slices' event counts at each ev_valid.
+It also keeps its own applied copy of the settings (reliability level and
+decode enable), which drives the slices' cfg_* inputs. Settings, counter
+clears and counter snapshots cross between the clocks through one
+request and acknowledge handshake, defined in the Interface Specification.
+
+3. Slice
+========
+
+3.1 Steps, periods and block roles
+----------------------------------
+
+A slice step is one valid row at the slice. A block period is 64 steps,
+numbered w = 0 to 63 within the period. In period t, row w of block B(t)
+arrives at step w. Block B(j) loads during period j, sits in the window
+during periods j+1 to j+4, and drains during period j+5. The roles of the
+six blocks held by a slice during period t are listed below.
+
+.. table:: Block roles in period t
+
+   =========  ===========  ==================================================
+   Block      Role         Pairs
+   =========  ===========  ==================================================
+   B(t)       loading      right block of the completing pair t-1
+   B(t-1)     window       right of P2, left of the completing pair
+   B(t-2)     window       right of P1, left of P2
+   B(t-3)     window       right of P0, left of P1
+   B(t-4)     window       left of P0
+   B(t-5)     draining     none
+   =========  ===========  ==================================================
+
+The window pairs are P0 = pair t-4 (oldest), P1 = pair t-3 and P2 = pair
+t-2, with 192 codewords. The completing pair is t-1, whose codeword r is
+completed at step r. Each block is held in its own SRAM, one row per
+address, and the SRAM roles rotate by one every period.
+
+3.2 Start-up and restart
+------------------------
+
+After a core reset the slice is idle and ignores rows until row_start. The
+first row with row_start is row 0 of the first block, and its step is step
+0 of the first period. Each block has a loaded flag, set for a block whose
+row 0 was received while the slice was started, and cleared by reset and
+restart. A pair is valid when both of its blocks are loaded. Only valid
+pairs are decoded, and dec_valid is asserted only for rows of a loaded
+block, so the first decoded row leaves five periods after the first start.
+
+While started, row_start is expected only at step 0, where it changes
+nothing. A missing row_start at step 0 is not an error, and the slice keeps
+its count. A row_start at any other step is a misplaced start. It clears
+every loaded flag, every flip queue, any row update in progress and the
+decode pipeline, pulses ev_restart, and makes its own row row 0 of a new
+first block at step 0. The event counts of the interrupted period are
+discarded. Decoded output stops and resumes five periods later.
+
+3.3 Load unit
+-------------
+
+The load unit writes each arriving row to the loading SRAM at the row's
+address and updates two sets of state from it.
+
+The column accumulators hold, for each column c, the column part of
+codeword (t, c): an 8-bit syndrome, the least reliability seen and its row.
+At step w, for every column c, h(w) is XORed into the syndrome when the hard
+bit of B(t)[w][c] is 1, and the row w and reliability are taken when the
+reliability is strictly less than the least seen. At step 0 the
+accumulators start afresh from row 0.
+
+The completing entries hold codewords (t-1, c). At step w, entry w is
+completed with row w of B(t): the XOR of h(64+c) over the columns c whose
+hard bit is 1 is XORed into the syndrome, and the least reliable position of
+the row, with the lowest column on a tie, replaces the entry's index when
+its reliability is strictly less than the entry's. A replaced index clears
+the entry's used flag. The tie rule therefore always keeps the
+lowest-numbered least reliable position of the codeword.
+
+3.4 State file
+--------------
+
+The state file holds 64 entries for each of P0, P1 and P2, and 64
+completing entries, in flip-flops. The fields are listed below.
+
+.. table:: State file entry fields
+
+   ==========  ======  ============================  ========================
+   Field       Bits    Window entry (P0, P1, P2)     Completing entry
+   ==========  ======  ============================  ========================
+   syndrome    8       current syndrome              partial, then full
+   index       7       least reliable position       column part, then full
+   armed       1       double-error step allowed     not held
+   reliability 3       not held                      least reliability
+   used        1       not held                      index already flipped
+   ==========  ======  ============================  ========================
+
+At the end of step 63 the banks shift by one role: P0 leaves, P1 becomes
+P0, P2 becomes P1, the completing entries become P2, and the column
+accumulators become the completing entries with the used flag clear. An
+entry entering P2 is armed when its used flag is clear and its reliability
+is at or below cfg_level as applied at that moment. Writes of the last step
+of a period land in the banks before they shift.
+
+Every granted flip of a bit is XORed into the syndrome of both codewords
+that contain the bit, at the bit's position in each, when that codeword is
+in P0, P1, P2 or the completing pair. A granted flip at the position held
+in an entry's index disarms a window entry and sets the used flag of a
+completing entry. A flip into a pair that has left the window is dropped.
+
+3.5 Decode schedule
+-------------------
+
+The decoders are numbered from the newest pair to the oldest, and decoder k
+at step w reads the entry given below. The parameter DECODERS is 3 or 4,
+and 4 is built (section 9.1).
+
+.. table:: Entry read by each decoder at step w
+
+   ===========  ==========================  ================================
+   DECODERS     Decoder: pair, codeword     Decodes per codeword in window
+   ===========  ==========================  ================================
+   3            0: P2, w  1: P1, w          3
+                2: P0, w
+   4            0: P2, 2w mod 64            4
+                1: P2, 2w+1 mod 64
+                2: P1, w  3: P0, w
+   ===========  ==========================  ================================
+
+A decoder on pair L and one on pair L+1 share exactly one bit, B(L+1)[c][c']
+for codewords (L, c) and (L+1, c'). Two decoders on the same pair share no
+bit.
+
+3.6 Component decode
+--------------------
+
+A decode is a two-step pipeline. In the read step the decoder reads its
+entry, as it stands at the start of the step, and proposes flips. In the
+next step, the grant step, the arbiter grants or refuses them and the state
+is written at the end of that step.
+
+A decode of a pair that is not valid does nothing. Otherwise, with syndrome
+s, index i and the armed flag, the proposal is as follows.
+
+.. table:: Decode proposals
+
+   ===========================  =============================================
+   Syndrome                     Proposal
+   ===========================  =============================================
+   0                            none (clean)
+   odd                          flip pos(s)
+   even, non-zero, armed        flip i and pos(s XOR h(i)) (two flips)
+   even, non-zero, not armed    none (failed)
+   ===========================  =============================================
+
+When cfg_enable is 0 no decoder proposes a flip. The second flip of the
+double-error step is never i itself, since s is not zero.
+
+A flip at position p of codeword (L, c) is the bit B(L)[p][c] for p < 64 and
+B(L+1)[c][p-64] otherwise. Its crossing codeword is (L-1, p) at position
+64+c for p < 64, and (L+1, p-64) at position c otherwise.
+
+3.7 Collision arbiter
+---------------------
+
+In the grant step the arbiter takes the decodes read in the previous step
+and works in this order.
+
+1. A decode with a proposal is cancelled whole when its entry was written
+   at the end of its read step, since its proposal rests on a stale
+   syndrome.
+2. A bit proposed by two surviving decodes is one flip, granted once.
+3. Queue room is checked in decoder order. A decode needs one entry in the
+   flip queue of a bit's block for each of its flips that no earlier
+   admitted decode has taken. It is admitted when every queue it needs has
+   that many entries free after the earlier admissions, and held back
+   otherwise. A held decode flips nothing of its own.
+4. Every bit flipped by an admitted decode is granted once, pushed to its
+   block's flip queue and written to the state (section 3.4).
+
+A queue's free entries are its depth less its occupancy at the start of the
+grant step. Every decode carries its pair's identity through both steps, so
+the grants of a read at step 63 land in the shifted banks, and the writes
+for a pair that has just left the window are dropped while its flips are
+still queued.
+
+3.8 Flip queues and row updates
+-------------------------------
+
+Each block has a flip queue of FLIP_QUEUE_DEPTH = 8 entries (row, column).
+The queue of a window block is applied to its SRAM by read-modify-write, one
+flip at a time. In a step where the SRAM has no write due, a non-empty queue
+(as at the start of the step) pops its head and reads its row. The row is
+written back at the next step with the hard bit of the flip's column
+inverted, so one row update takes two steps. No row update is started on
+the oldest window block at step 63, because its write would fall on the
+first drain read.
+
+Flips still queued when a block drains, including those granted at step 0
+from P0 reads of step 63, are applied on the drain output. The queue of a
+block is emptied at the end of step 0 of its next loading period.
+
+3.9 Drain
+---------
+
+At step w the draining SRAM is read at row w. At the next step (step 0 of
+the next period for row 63) the row's 64 hard bits are inverted at every
+column that the block's flip queue holds for that row, and registered onto
+dec_data with dec_valid, and with dec_start for row 0. A block is output
+only if it is loaded. Every granted flip of a block is therefore applied
+exactly once, so a block leaves as received with each granted flip applied.
+
+3.10 Events
+-----------
+
+Each slice counts, per period, the events listed below and presents them
+with ev_valid at the end of step 63.
+
+.. table:: Slice event counts
+
+   ===============  ========================================================
+   Output           Count in the period
+   ===============  ========================================================
+   ev_corrected     granted flips (bits)
+   ev_uncorrected   P0 decodes of a valid pair that read a non-zero syndrome
+                    and are not admitted (failed, cancelled or held)
+   ev_cancelled     cancelled decodes
+   ev_held          held decodes
+   ===============  ========================================================
+
+ev_restart pulses on a misplaced start. ev_sync is high while the draining
+block is loaded.
+
+
+3.11 Word timing
+----------------
+
+The timing of the decoded stream in valid words is fixed by the
+architecture, so the reference model predicts every output word exactly.
+Let input word K carry the in_start that starts a slice. Slice step s is
+made by input word K+98+s, because the de-interleaver delays lane 0 by 98
+words and every other register stage advances in every cycle. Row r of the
+block that the slice received from step 64j is output at step 64(j+5)+r+1,
+so it is produced by input word K+98+64(j+5)+r+1, and a block's row 0
+leaves 419 valid words after it entered on lane 0. The cycle stages add a
+fixed number of cycles, which the latency budget of section 8 counts.
+
+4. Memories
+===========
+
+The block uses 32 instances of fakeram7_64x256, each behind the wrapper
+``fecd_sram``, eight in the top (one pair per lane) and six in each slice
+(one per block). The macro is 33.25 x 46.8 um and single-port, with all pins
+on one 46.8 um edge on M4. Its read data changes only on a read and is held
+through writes and idle cycles. Its Liberty view is typical only, so its
+timing carries a 10% derate and every figure that rests on it is an
+estimate.
+
+5. Clocks, Resets and Test
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+.. table:: Clocks
+
+   ========  ==========  ====================================  ===========
+   Clock     Port        Period                                Domain
+   ========  ==========  ====================================  ===========
+   clk       clk         1.0 ns in func, 10 ns in shift        core
+   wb_clk    wb_clk_i    10 ns, asynchronous to clk            registers
+   ========  ==========  ====================================  ===========
+
+The modes are func (scan_en and test_mode at 0) and shift (both at 1, every
+clock at 10 ns). Uncertainty is 30 ps for setup and 8 ps for hold in both
+modes. Timing is signed off at the slow, typical and fast corners with 5%
+on-chip variation.
+
+5.2 Resets
+----------
+
+rst_n is asserted asynchronously and released through the reset
+synchronizer of the top, whose output is the slices' synchronous rst_n.
+wb_rst_i is synchronous to wb_clk_i. Control flip-flops use a synchronous
+reset, because the ASAP7 scan flip-flops have none. Datapath registers,
+SRAMs and the core's counter snapshot have no reset. Each domain has one
+reset synchronizer, and each handshake between the domains completes its
+next transfer after a reset of either side.
+
+5.3 Test
+--------
+
+Scan is full. Flip-flops are replaced by scan flip-flops and stitched by
+location in the physical flow. Clock gates are instances of
+``fecd_clock_gate`` on the kit's ICG cell, with test_mode on its scan
+enable, and synchronizers are instances of ``fecd_sync``.
+
+6. Reference Model
+==================
+
+The reference model is a word-level program of sections 1 to 3 and of the
+counters. It takes the sequence of accepted input words and returns the
+sequence of output words and the counter totals, and it writes the test
+inputs of the testbench with their expected results.
