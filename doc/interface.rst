@@ -111,9 +111,8 @@ fall.
 
 The output repeats the valid-word pattern of the input, delayed. Every
 output word with out_valid is one row of one block of all four streams, the
-blocks in order and rows 0 to 63 of each, with out_start on row 0. The first
-block after a start or restart leaves about 418 valid words after its row 0
-entered.
+blocks in order and rows 0 to 63 of each, with out_start on row 0. A row
+leaves 419 valid words after it entered on lane 0.
 
 3. Registers
 ============
@@ -131,7 +130,7 @@ address. The registers are listed below. An address not in the table reads
    Address  Name            Access  Reset        Content
    =======  ==============  ======  ===========  ===============================
    0x00     ID              RO      0x46454344   block identifier "FECD"
-   0x01     PARAMS          RO      0x00004084   slices, queue depth, decoders
+   0x01     PARAMS          RO      0x00004083   slices, queue depth, decoders
    0x02     CONTROL         RW      0x00000103   settings to apply
    0x03     COMMAND         WO      -            apply, clear, snapshot
    0x04     APPLIED         RO      0x00000103   settings of the core
@@ -155,7 +154,7 @@ Bits not listed read 0.
    ==========  =======  =========================================================
    Register    Bits     Field
    ==========  =======  =========================================================
-   PARAMS      3:0      DECODERS (4)
+   PARAMS      3:0      DECODERS (3)
    PARAMS      11:4     FLIP_QUEUE_DEPTH (8)
    PARAMS      15:12    slices (4)
    CONTROL     2:0      level: reliability level of the double-error step (3)

@@ -252,7 +252,7 @@ completing entry. A flip into a pair that has left the window is dropped.
 
 The decoders are numbered from the newest pair to the oldest, and decoder k
 at step w reads the entry given below. The parameter DECODERS is 3 or 4,
-and 4 is built (section 9.1).
+and 3 is built (section 9.1).
 
 .. table:: Entry read by each decoder at step w
 
@@ -441,3 +441,108 @@ The reference model is a word-level program of sections 1 to 3 and of the
 counters. It takes the sequence of accepted input words and returns the
 sequence of output words and the counter totals, and it writes the test
 inputs of the testbench with their expected results.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow. Its sizes are derived in the flow's
+floorplan scripts and recorded in section 7.3.
+
+7.1 Slice
+---------
+
+The slice is twice as high as wide and routes on M1 to M6. The six SRAMs
+stand in two columns of three in the southern part, flush with the west and
+east core edges, with their pins facing a central strip. The strip holds
+the input register, the load unit's row logic, the six SRAM datapaths, the
+flip queues and the drain. The state file, decoders and arbiter fill the
+northern part across the full width, with the banks in schedule order P0,
+P1, P2 and completing, so that each crossing update goes to a neighbouring
+bank. Row input pins stand at the centre of the south edge and decoded
+output pins at the centre of the north edge. The core is sized for 48%
+utilization on the final layout, counting standard cells with taps but
+without fill or decap, and the SRAMs.
+
+7.2 Top
+-------
+
+The top is about 1.6 times as wide as high and routes on M1 to M7. The four
+slices stand in one row, west to east, slice 0 taking lane 0, with channels
+of 10 um in both revisions. Under each slice its SRAM pair stands with pins
+facing a datapath gap under the slice's row input pins, where the lane
+bus stage and the row register are placed. The input pins and input
+register are in a strip along the west edge. The output stage, status
+logic and output register are in the north band, with out_* pins on the
+upper part of the east edge. The register file and test logic are in the
+south band with their pins. The monitor keep-out is a 35 x 35 um placement
+and M1 to M4 routing blockage at the south-east corner, clear of the SRAM
+pair under slice 3.
+
+Rev B removes the northern 12 um. In the base every west, east and south
+pin, every macro and every slice lies below that strip, so Rev B keeps
+their coordinates, and only the north edge and the status pins move 12 um
+down, in order.
+
+8. Budgets
+==========
+
+8.1 Latency
+-----------
+
+A word advances through 419 valid-word stages: 98 in the de-interleaver,
+320 in the slice (five block periods) and one in the drain. Under the
+gearbox rule a span of N cycles holds at least N - 3 ceil(N/28) valid
+cycles, so 419 valid words take at most 470 cycles. This leaves 20 cycles
+under the bound of 490 for the stages that advance in every cycle: the
+input register, the lane bus stage, the slice's input register, the
+decoded-output register and the two output stages. At 9 valid cycles in 10
+the same words take at most 466 cycles.
+
+8.2 Port budgets
+----------------
+
+The port budgets of the top are the requirements': in_* 400 ps input
+delay, out_* and st_* 500 ps output delay, and wb_* 4.5 ns both ways on
+wb_clk, held in func only. Every slice input is driven from a flip-flop of
+the top and every slice output is registered, so the slice's own budgets
+are 250 ps input and 250 ps output delay, which leaves each side of a
+boundary path at least 720 ps of the period after uncertainty.
+
+8.3 Power and IR drop
+---------------------
+
+The static IR drop limit of 3% per rail is shared equally, 1.5% inside the
+slice and 1.5% in the top. Each SRAM counts at 3 mW.
+
+8.4 Size
+--------
+
+The requirements estimate 28,000 cells per slice and 16,000 in the top.
+The first synthesis counts cells by unit, and DECODERS is set within 3 to 6
+to come nearest the estimate (section 9.1).
+
+9. Implementation Record
+========================
+
+9.1 Decoders and size
+---------------------
+
+The first synthesis of the slice, flattened and mapped to the RVT cells at
+the slow corner, counted the cells below. DECODERS = 3 comes nearest the
+requirements' estimate of 28,000 cells per slice and is built, so every
+codeword is decoded three times in the window, once in each pair. Most of
+the cells are the crossing-update logic of the state file, as the plan
+expected. The planned size is corrected to about 49,000 cells per slice and
+7,300 in the top, about 204,000 in all, against the requirements' 130,000.
+
+.. table:: First synthesis of the slice
+
+   ==========  ========  ===========  ==========
+   DECODERS    Cells     Flip-flops   SRAMs
+   ==========  ========  ===========  ==========
+   3           48,965    6,786        6
+   4           57,377    6,888        6
+   ==========  ========  ===========  ==========
+
+At a pre-FEC bit error rate of 4e-3 the reference model leaves residual
+errors of 2.7e-5 with three decoders and 1.9e-5 with four.

@@ -1,0 +1,144 @@
+// =============================================================================
+// fecd_arbiter.sv: cancel, collision and queue room of a grant step
+// =============================================================================
+
+module fecd_arbiter
+  import fecd_window_pkg::*;
+#(
+  parameter int DECODERS = 3
+) (
+  input  logic                                 shifted,
+  input  logic [DECODERS-1:0]                  propose,
+  input  logic [DECODERS-1:0]                  double,
+  input  logic [DECODERS-1:0]                  stale,
+  input  logic [DECODERS-1:0]                  nonzero,
+  input  logic [DECODERS-1:0][1:0]             left,
+  input  logic [DECODERS-1:0][1:0][DECODERS-1:0] collide,
+  input  logic [4:0][3:0]                      queue_free,
+  output logic [DECODERS-1:0]                  admit,
+  output logic [DECODERS-1:0][1:0]             grant,
+  output logic [DECODERS-1:0][1:0]             crossing,
+  output logic [3:0]                           grant_count,
+  output logic [2:0]                           cancel_count,
+  output logic [2:0]                           held_count,
+  output logic [1:0]                           uncorrected_count
+);
+
+  // ---------------------------------------------------------------------------
+  // Stale cancel
+  // ---------------------------------------------------------------------------
+
+  logic [DECODERS-1:0]      cancel;
+  logic [DECODERS-1:0]      surviving;
+  logic [DECODERS-1:0][1:0] flip;
+
+  assign cancel    = propose & stale;
+  assign surviving = propose & ~stale;
+
+  for (genvar k = 0; k < DECODERS; k++) begin : g_flip
+    assign flip[k][0] = propose[k];
+    assign flip[k][1] = propose[k] & double[k];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue room
+  // ---------------------------------------------------------------------------
+
+  // Queues are numbered by block role in the read step. After a bank shift
+  // every block has moved one role on.
+  logic [3:0][3:0] free;
+
+  for (genvar q = 0; q < 4; q++) begin : g_free
+    assign free[q] = shifted ? queue_free[q+1] : queue_free[q];
+  end
+
+  // Each decode is checked against every possible set of earlier admissions
+  // in parallel, and the admissions then select one result each, in order.
+  for (genvar k = 0; k < DECODERS; k++) begin : g_room
+    localparam int ROLE = decoder_role(DECODERS, k);
+
+    logic [(1 << k)-1:0] fits;
+
+    always_comb begin
+      int demand;
+      for (int earlier = 0; earlier < (1 << k); earlier++) begin
+        fits[earlier] = surviving[k];
+        for (int q = 2 - ROLE; q <= 3 - ROLE; q++) begin
+          demand = 0;
+          for (int a = 0; a <= k; a++) begin
+            if (a == k || ((earlier >> a) & 1) == 1) begin
+              for (int j = 0; j < 2; j++) begin
+                logic taken;
+                taken = 1'b0;
+                for (int m = 0; m < a; m++) begin
+                  taken |= collide[a][j][m] & (((earlier >> m) & 1) == 1);
+                end
+                if (flip[a][j] && !taken && (left[a][j] == (q == 3 - decoder_role(DECODERS, a)))
+                    && (q == 2 - decoder_role(DECODERS, a) || q == 3 - decoder_role(DECODERS, a))) begin
+                  demand++;
+                end
+              end
+            end
+          end
+          if (4'(demand) > free[q]) begin
+            fits[earlier] = 1'b0;
+          end
+        end
+      end
+    end
+
+    if (k == 0) begin : g_first
+      assign admit[k] = fits[0];
+    end else begin : g_next
+      assign admit[k] = fits[admit[k-1:0]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grants and crossing writes
+  // ---------------------------------------------------------------------------
+
+  // A shared bit is granted in the slot of the earlier admitted decode. Its
+  // crossing write is left out when both decodes are admitted, because each
+  // own write then covers it.
+  for (genvar k = 0; k < DECODERS; k++) begin : g_grant
+    for (genvar j = 0; j < 2; j++) begin : g_flip
+      logic taken;
+      logic partner;
+
+      always_comb begin
+        taken   = 1'b0;
+        partner = 1'b0;
+        for (int m = 0; m < DECODERS; m++) begin
+          if (m < k) begin
+            taken |= collide[k][j][m] & admit[m];
+          end
+          partner |= collide[k][j][m] & admit[m];
+        end
+      end
+
+      assign grant[k][j] = admit[k] & flip[k][j] & !taken;
+      assign crossing[k][j] = admit[k] & flip[k][j] & !partner;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step counts
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    grant_count       = 4'd0;
+    cancel_count      = 3'd0;
+    held_count        = 3'd0;
+    uncorrected_count = 2'd0;
+    for (int k = 0; k < DECODERS; k++) begin
+      grant_count  += 4'(grant[k][0]) + 4'(grant[k][1]);
+      cancel_count += 3'(cancel[k]);
+      held_count   += 3'(surviving[k] & !admit[k]);
+      if (decoder_role(DECODERS, k) == 0) begin
+        uncorrected_count += 2'(nonzero[k] & !admit[k]);
+      end
+    end
+  end
+
+endmodule
