@@ -56,7 +56,8 @@ it. The same holds for wb_clk_i.
    ===============  ====  =====  =====  =======  ==============================
 
 st_corrected and st_uncorrected are meaningful only in the cycle of
-st_valid, and hold their value until the next pulse. Scan chains 0 to 15 are
+st_valid, and hold their value until the next pulse. out_start is asserted
+only together with out_valid. Scan chains 0 to 15 are
 the slices' chains, slice l chain k on bit 4l+k, and chains 16 to 19 are the
 top's own.
 
@@ -250,14 +251,19 @@ the first loaded block drains, about 418 valid words later.
 
 A transfer in progress when rst_n is asserted is dropped by the core, and
 its settings arrive with the reload after the release. Its snapshot or
-clear is lost, and STATUS.busy clears once the acknowledge returns.
+clear is lost, the CNT_* registers keep their values, and STATUS.busy
+clears once the acknowledge returns. No transfer is issued while the core
+is in reset, so a command written then stays pending and leaves after the
+release. STATUS.busy is also set during the reload.
 
 5.2 Register reset alone
 ------------------------
 
-wb_rst_i must be held high for at least 2 wb_clk_i cycles. While it is high
-no request is acknowledged, and the first request in the cycle after it
-ends is served normally. It returns CONTROL, the pending command bits and
+wb_rst_i must be held high for at least 2 wb_clk_i cycles. A request made
+while it is high is not acknowledged, and the first request in the cycle
+after it ends is served normally. Because the acknowledge is registered, a
+request made in the cycle before wb_rst_i rises is still acknowledged in
+the first reset cycle, and its write takes effect. It returns CONTROL, the pending command bits and
 the CNT_* registers to their reset values. It does not change the
 settings in the core, APPLIED, a transfer in progress, the counters in the
 core or the decoded output.

@@ -419,7 +419,9 @@ on-chip variation.
 ----------
 
 rst_n is asserted asynchronously and released through the reset
-synchronizer of the top, whose output is the slices' synchronous rst_n.
+synchronizer of the top. Its output, registered once more in each lane,
+is the slices' synchronous rst_n, and the settings reach each slice through
+a copy register of the lane as well.
 wb_rst_i is synchronous to wb_clk_i. Control flip-flops use a synchronous
 reset, because the ASAP7 scan flip-flops have none. Datapath registers,
 SRAMs and the core's counter snapshot have no reset. Each domain has one

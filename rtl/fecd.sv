@@ -222,7 +222,8 @@ module fecd (
   // Output stage
   // ---------------------------------------------------------------------------
 
-  // The slices run in lock step, so slice 0 flags stand for all four
+  // The slices run in lock step, so slice 0 flags stand for all four. The
+  // slice holds dec_start through idle cycles, so out_start is qualified.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       north_valid <= 1'b0;
@@ -234,7 +235,7 @@ module fecd (
       out_start <= 1'b0;
     end else begin
       north_valid <= dec_valid[0];
-      north_start <= dec_start[0];
+      north_start <= dec_start[0] & dec_valid[0];
       north_event <= ev_valid[0];
       north_restart <= ev_restart[0];
       north_sync <= ev_sync[0];
