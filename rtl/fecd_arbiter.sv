@@ -7,22 +7,25 @@ module fecd_arbiter
 #(
   parameter int DECODERS = 3
 ) (
-  input  logic                                 shifted,
-  input  logic [DECODERS-1:0]                  propose,
-  input  logic [DECODERS-1:0]                  double,
-  input  logic [DECODERS-1:0]                  stale,
-  input  logic [DECODERS-1:0]                  nonzero,
-  input  logic [DECODERS-1:0][1:0]             left,
+  input  logic                                   shifted,
+  input  logic                                   restart,
+  input  logic [DECODERS-1:0]                    propose,
+  input  logic [DECODERS-1:0]                    double,
+  input  logic [DECODERS-1:0]                    stale,
+  input  logic [DECODERS-1:0]                    nonzero,
+  input  logic [DECODERS-1:0][1:0]               left,
   input  logic [DECODERS-1:0][1:0][DECODERS-1:0] collide,
-  input  logic [4:0][3:0]                      queue_free,
-  output logic [DECODERS-1:0]                  admit,
-  output logic [DECODERS-1:0][1:0]             grant,
-  output logic [DECODERS-1:0][1:0]             crossing,
-  output logic [3:0]                           grant_count,
-  output logic [2:0]                           cancel_count,
-  output logic [2:0]                           held_count,
-  output logic [1:0]                           uncorrected_count
+  input  logic [4:0][3:0]                        queue_free,
+  output logic [DECODERS-1:0]                    admit,
+  output logic [DECODERS-1:0][1:0]               grant,
+  output logic [DECODERS-1:0][1:0]               crossing,
+  output logic [3:0]                             grant_count,
+  output logic [2:0]                             cancel_count,
+  output logic [2:0]                             held_count,
+  output logic [1:0]                             uncorrected_count
 );
+
+  localparam int MOST = 2 * DECODERS;
 
   // ---------------------------------------------------------------------------
   // Stale cancel
@@ -45,54 +48,81 @@ module fecd_arbiter
   // ---------------------------------------------------------------------------
 
   // Queues are numbered by block role in the read step. After a bank shift
-  // every block has moved one role on.
-  logic [3:0][3:0] free;
+  // every block has moved one role on. The free counts are turned into
+  // thresholds first, so that the room check is an AND-OR of flags.
+  logic [3:0][MOST:1] room;
 
   for (genvar q = 0; q < 4; q++) begin : g_free
-    assign free[q] = shifted ? queue_free[q+1] : queue_free[q];
+    logic [3:0] free;
+
+    assign free = shifted ? queue_free[q+1] : queue_free[q];
+
+    for (genvar n = 1; n <= MOST; n++) begin : g_room
+      assign room[q][n] = free >= 4'(n);
+    end
   end
 
   // Each decode is checked against every possible set of earlier admissions
   // in parallel, and the admissions then select one result each, in order.
-  for (genvar k = 0; k < DECODERS; k++) begin : g_room
+  // A restart is applied after the selection, where it is least critical.
+  logic [DECODERS-1:0] selected;
+
+  for (genvar k = 0; k < DECODERS; k++) begin : g_fits
     localparam int ROLE = decoder_role(DECODERS, k);
 
     logic [(1 << k)-1:0] fits;
 
     always_comb begin
-      int demand;
+      logic [MOST-1:0] demand;
+      logic [MOST:0]   at_least;
+      int              count;
       for (int earlier = 0; earlier < (1 << k); earlier++) begin
         fits[earlier] = surviving[k];
         for (int q = 2 - ROLE; q <= 3 - ROLE; q++) begin
-          demand = 0;
+          demand = '0;
+          count  = 0;
           for (int a = 0; a <= k; a++) begin
             if (a == k || ((earlier >> a) & 1) == 1) begin
               for (int j = 0; j < 2; j++) begin
                 logic taken;
                 taken = 1'b0;
                 for (int m = 0; m < a; m++) begin
-                  taken |= collide[a][j][m] & (((earlier >> m) & 1) == 1);
+                  if (((earlier >> m) & 1) == 1) begin
+                    taken |= collide[a][j][m];
+                  end
                 end
-                if (flip[a][j] && !taken && (left[a][j] == (q == 3 - decoder_role(DECODERS, a)))
-                    && (q == 2 - decoder_role(DECODERS, a) || q == 3 - decoder_role(DECODERS, a))) begin
-                  demand++;
+                if (q == 2 - decoder_role(DECODERS, a) || q == 3 - decoder_role(DECODERS, a)) begin
+                  demand[count] = flip[a][j] & !taken & (left[a][j] == (q == 3 - decoder_role(DECODERS, a)));
+                  count++;
                 end
               end
             end
           end
-          if (4'(demand) > free[q]) begin
-            fits[earlier] = 1'b0;
+          // Flips needed, as thresholds
+          at_least    = '0;
+          at_least[0] = 1'b1;
+          for (int i = 0; i < count; i++) begin
+            for (int n = MOST; n >= 1; n--) begin
+              at_least[n] = at_least[n] | (at_least[n-1] & demand[i]);
+            end
+          end
+          for (int n = 1; n <= MOST; n++) begin
+            if (at_least[n] && !room[q][n]) begin
+              fits[earlier] = 1'b0;
+            end
           end
         end
       end
     end
 
     if (k == 0) begin : g_first
-      assign admit[k] = fits[0];
+      assign selected[k] = fits[0];
     end else begin : g_next
-      assign admit[k] = fits[admit[k-1:0]];
+      assign selected[k] = fits[selected[k-1:0]];
     end
   end
+
+  assign admit = selected & {DECODERS{!restart}};
 
   // ---------------------------------------------------------------------------
   // Grants and crossing writes
@@ -111,13 +141,13 @@ module fecd_arbiter
         partner = 1'b0;
         for (int m = 0; m < DECODERS; m++) begin
           if (m < k) begin
-            taken |= collide[k][j][m] & admit[m];
+            taken |= collide[k][j][m] & selected[m];
           end
-          partner |= collide[k][j][m] & admit[m];
+          partner |= collide[k][j][m] & selected[m];
         end
       end
 
-      assign grant[k][j] = admit[k] & flip[k][j] & !taken;
+      assign grant[k][j]    = admit[k] & flip[k][j] & !taken;
       assign crossing[k][j] = admit[k] & flip[k][j] & !partner;
     end
   end
@@ -126,6 +156,14 @@ module fecd_arbiter
   // Step counts
   // ---------------------------------------------------------------------------
 
+  logic [DECODERS-1:0] counted_cancel;
+  logic [DECODERS-1:0] counted_held;
+  logic [DECODERS-1:0] counted_failed;
+
+  assign counted_cancel = cancel & {DECODERS{!restart}};
+  assign counted_held   = surviving & ~selected & {DECODERS{!restart}};
+  assign counted_failed = nonzero & ~selected & {DECODERS{!restart}};
+
   always_comb begin
     grant_count       = 4'd0;
     cancel_count      = 3'd0;
@@ -133,10 +171,10 @@ module fecd_arbiter
     uncorrected_count = 2'd0;
     for (int k = 0; k < DECODERS; k++) begin
       grant_count  += 4'(grant[k][0]) + 4'(grant[k][1]);
-      cancel_count += 3'(cancel[k]);
-      held_count   += 3'(surviving[k] & !admit[k]);
+      cancel_count += 3'(counted_cancel[k]);
+      held_count   += 3'(counted_held[k]);
       if (decoder_role(DECODERS, k) == 0) begin
-        uncorrected_count += 2'(nonzero[k] & !admit[k]);
+        uncorrected_count += 2'(counted_failed[k]);
       end
     end
   end

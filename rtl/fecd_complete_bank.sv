@@ -10,6 +10,7 @@ module fecd_complete_bank #(
   input  logic                        step,
   input  logic                        shift,
   input  logic [5:0]                  step_word,
+  input  logic [2:0]                  cfg_level,
   input  logic [5:0]                  word,
   input  logic [SLOTS-1:0][1:0]       gate,
   input  logic [SLOTS-1:0][1:0][5:0]  target,
@@ -24,16 +25,14 @@ module fecd_complete_bank #(
   input  logic [63:0][7:0]            load_syndrome,
   input  logic [63:0][5:0]            load_row,
   input  logic [63:0][2:0]            load_reliability,
+  output logic [63:0][7:0]            syndrome,
+  output logic [63:0][6:0]            index,
+  output logic [63:0]                 used,
   output logic [63:0][7:0]            updated_syndrome,
-  output logic [63:0][6:0]            updated_index,
-  output logic [63:0][2:0]            updated_reliability,
-  output logic [63:0]                 updated_used
+  output logic [63:0]                 updated_armed
 );
 
-  logic [63:0][7:0] syndrome;
-  logic [63:0][6:0] index;
   logic [63:0][2:0] reliability;
-  logic [63:0]      used;
 
   // ---------------------------------------------------------------------------
   // Granted writes
@@ -45,36 +44,61 @@ module fecd_complete_bank #(
   fecd_bank_writes #(
     .SLOTS (SLOTS)
   ) u_writes (
-    .word    (word),
-    .index   (index),
-    .gate    (gate),
-    .target  (target),
-    .value   (value),
-    .own_hit (own_hit),
-    .crossing   (crossing),
-    .form    (form),
-    .high    (high),
-    .change  (change),
-    .hit     (hit)
+    .word     (word),
+    .index    (index),
+    .gate     (gate),
+    .target   (target),
+    .value    (value),
+    .own_hit  (own_hit),
+    .crossing (crossing),
+    .form     (form),
+    .high     (high),
+    .change   (change),
+    .hit      (hit)
   );
+
+  // Entries as they enter P2 at a bank shift. After step 63 the used flag
+  // also holds the reliability test, so it stands for the armed flag.
+  for (genvar e = 0; e < 64; e++) begin : g_leave
+    assign updated_syndrome[e] = syndrome[e] ^ change[e];
+    assign updated_armed[e]    = !(used[e] | hit[e]);
+  end
 
   // ---------------------------------------------------------------------------
   // Completion by row w of the loading block
   // ---------------------------------------------------------------------------
 
+  // At a bank shift the accumulators enter and entry 0 completes at once.
   // A flip at the old index in the completing step loses to a replaced
   // index, whose position has not been flipped.
+  logic last;
+
+  assign last = step_word == 6'd63;
+
+  logic [63:0][7:0] next_syndrome;
+  logic [63:0][6:0] next_index;
+  logic [63:0][2:0] next_reliability;
+  logic [63:0]      next_used;
+
   for (genvar e = 0; e < 64; e++) begin : g_entry
-    logic completing;
-    logic replace;
+    logic       completing;
+    logic [7:0] completion;
+    logic [6:0] kept_index;
+    logic [2:0] kept_reliability;
+    logic       kept_used;
+    logic       replace;
 
-    assign completing = step_word == 6'(e);
-    assign replace    = completing & (row_reliability < reliability[e]);
+    assign completing       = step_word == 6'(e);
+    assign completion       = completing ? row_syndrome : 8'd0;
+    assign kept_index       = shift ? {1'b0, load_row[e]} : index[e];
+    assign kept_reliability = shift ? load_reliability[e] : reliability[e];
+    assign kept_used        = !shift & (used[e] | hit[e]);
+    assign replace          = completing & (row_reliability < kept_reliability);
 
-    assign updated_syndrome[e]    = syndrome[e] ^ change[e] ^ (completing ? row_syndrome : 8'd0);
-    assign updated_index[e]       = replace ? {1'b1, row_column} : index[e];
-    assign updated_reliability[e] = replace ? row_reliability : reliability[e];
-    assign updated_used[e]        = !replace & (used[e] | hit[e]);
+    assign next_syndrome[e]    = shift ? (load_syndrome[e] ^ completion) : ((syndrome[e] ^ completion) ^ change[e]);
+    assign next_index[e]       = replace ? {1'b1, row_column} : kept_index;
+    assign next_reliability[e] = replace ? row_reliability : kept_reliability;
+    assign next_used[e]        = (!replace & kept_used) | (last & (next_reliability[e] > cfg_level));
   end
 
   // ---------------------------------------------------------------------------
@@ -91,19 +115,10 @@ module fecd_complete_bank #(
   );
 
   always_ff @(posedge step_clk) begin
-    for (int e = 0; e < 64; e++) begin
-      if (shift) begin
-        syndrome[e]    <= load_syndrome[e];
-        index[e]       <= {1'b0, load_row[e]};
-        reliability[e] <= load_reliability[e];
-        used[e]        <= 1'b0;
-      end else begin
-        syndrome[e]    <= updated_syndrome[e];
-        index[e]       <= updated_index[e];
-        reliability[e] <= updated_reliability[e];
-        used[e]        <= updated_used[e];
-      end
-    end
+    syndrome    <= next_syndrome;
+    index       <= next_index;
+    reliability <= next_reliability;
+    used        <= next_used;
   end
 
 endmodule

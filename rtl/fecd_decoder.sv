@@ -8,6 +8,7 @@ module fecd_decoder
   input  logic            active,
   input  logic [7:0]      syndrome,
   input  logic [6:0]      index,
+  input  logic [7:0]      index_column,
   input  logic            armed,
   output logic            propose,
   output logic            double,
@@ -16,16 +17,13 @@ module fecd_decoder
 );
 
   logic       odd;
-  logic [7:0] index_column;
-  logic [7:0] target;
   logic [6:0] found;
 
-  assign odd          = ^syndrome;
-  assign index_column = code_column(index);
+  assign odd = ^syndrome;
 
-  // Single error by syndrome, double error through the least reliable bit
-  assign target = odd ? syndrome : syndrome ^ index_column;
-  assign found  = code_position(target);
+  // Single error by syndrome, double error through the least reliable bit.
+  // Both lookups run at once and the parity picks one.
+  assign found = odd ? code_position(syndrome) : code_position(syndrome ^ index_column);
 
   assign propose     = active & (|syndrome) & (odd | armed);
   assign double      = !odd;

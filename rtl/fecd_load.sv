@@ -15,9 +15,9 @@ module fecd_load
   output logic [7:0]       row_syndrome,
   output logic [2:0]       row_reliability,
   output logic [5:0]       row_column,
-  output logic [63:0][7:0] updated_syndrome,
-  output logic [63:0][5:0] updated_row,
-  output logic [63:0][2:0] updated_reliability
+  output logic [63:0][7:0] syndrome,
+  output logic [63:0][5:0] row,
+  output logic [63:0][2:0] reliability
 );
 
   // ---------------------------------------------------------------------------
@@ -87,9 +87,9 @@ module fecd_load
   // Column accumulators
   // ---------------------------------------------------------------------------
 
-  logic [63:0][7:0] syndrome;
-  logic [63:0][5:0] row;
-  logic [63:0][2:0] reliability;
+  logic [63:0][7:0] updated_syndrome;
+  logic [63:0][5:0] updated_row;
+  logic [63:0][2:0] updated_reliability;
   logic [7:0]       word_column;
   logic             first;
 

@@ -61,6 +61,9 @@ module fecd_state_bank #(
 
   logic step_clk;
   logic shift_clk;
+  logic shift_enable;
+
+  assign shift_enable = step & shift;
 
   fecd_clock_gate u_step_gate (
     .clk       (clk),
@@ -71,7 +74,7 @@ module fecd_state_bank #(
 
   fecd_clock_gate u_shift_gate (
     .clk       (clk),
-    .enable    (shift),
+    .enable    (shift_enable),
     .test_mode (test_mode),
     .gclk      (shift_clk)
   );

@@ -34,10 +34,6 @@ module fecd_window
 
   localparam int SOURCES = 3 + 2 * DECODERS;
 
-  logic shift;
-
-  assign shift = step & (step_word == 6'd63);
-
   // ---------------------------------------------------------------------------
   // Load unit
   // ---------------------------------------------------------------------------
@@ -60,9 +56,9 @@ module fecd_window
     .row_syndrome        (row_syndrome),
     .row_reliability     (row_reliability),
     .row_column          (row_column),
-    .updated_syndrome    (column_syndrome),
-    .updated_row         (column_row),
-    .updated_reliability (column_reliability)
+    .syndrome            (column_syndrome),
+    .row                 (column_row),
+    .reliability         (column_reliability)
   );
 
   // ---------------------------------------------------------------------------
@@ -77,7 +73,7 @@ module fecd_window
   logic [DECODERS-1:0][7:0]                  pending_syndrome;
   logic [DECODERS-1:0]                       pending_flips_index;
   logic [DECODERS-1:0][1:0][6:0]             pending_position;
-  logic [DECODERS-1:0][1:0][2:0]             pending_block;
+  logic [3:0][2:0]                           pending_role_block;
   logic [DECODERS-1:0][1:0][DECODERS-1:0]    pending_collide;
   logic [DECODERS-1:0]                       stale;
 
@@ -85,6 +81,10 @@ module fecd_window
   // State file
   // ---------------------------------------------------------------------------
 
+  // The banks shift at the end of the step after step 63, so the grants of
+  // the reads of step 63 land in the banks that were read. Step 0 reads the
+  // next newer bank instead, and the completing bank takes the accumulators
+  // with entry 0 completed.
   logic [2:0][63:0][7:0] window_syndrome;
   logic [2:0][63:0][6:0] window_index;
   logic [2:0][63:0]      window_armed;
@@ -92,9 +92,9 @@ module fecd_window
   logic [2:0][63:0]      window_updated_armed;
   logic [63:0][7:0]      complete_syndrome;
   logic [63:0][6:0]      complete_index;
-  logic [63:0][2:0]      complete_reliability;
   logic [63:0]           complete_used;
-  logic [63:0]           complete_armed;
+  logic [63:0][7:0]      complete_updated_syndrome;
+  logic [63:0]           complete_updated_armed;
 
   // Write sources of the grant step
   logic [SOURCES-1:0][1:0]      source_gate;
@@ -116,36 +116,16 @@ module fecd_window
     logic [SLOTS-1:0][1:0]      form;
     logic [SLOTS-1:0]           high;
 
-    // Slot channels, relabelled once per bank after a bank shift
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      localparam int NORMAL  = slot_source(DECODERS, b, 0, s);
-      localparam int SHIFTED = slot_source(DECODERS, b, 1, s);
+      localparam int SOURCE = slot_source(DECODERS, b, s);
 
-      if (NORMAL >= 0 && SHIFTED >= 0) begin : g_both
-        assign gate[s]    = shifted ? source_gate[SHIFTED]    : source_gate[NORMAL];
-        assign target[s]  = shifted ? source_target[SHIFTED]  : source_target[NORMAL];
-        assign value[s]   = shifted ? source_value[SHIFTED]   : source_value[NORMAL];
-        assign own_hit[s] = shifted ? source_own_hit[SHIFTED] : source_own_hit[NORMAL];
-        assign crossing[s]   = shifted ? source_cross[SHIFTED]   : source_cross[NORMAL];
-        assign form[s]    = shifted ? source_form[SHIFTED]    : source_form[NORMAL];
-        assign high[s]    = shifted ? source_high[SHIFTED]    : source_high[NORMAL];
-      end else if (NORMAL >= 0) begin : g_normal
-        assign gate[s]    = shifted ? 2'b00 : source_gate[NORMAL];
-        assign target[s]  = source_target[NORMAL];
-        assign value[s]   = source_value[NORMAL];
-        assign own_hit[s] = source_own_hit[NORMAL];
-        assign crossing[s]   = source_cross[NORMAL];
-        assign form[s]    = source_form[NORMAL];
-        assign high[s]    = source_high[NORMAL];
-      end else begin : g_shifted
-        assign gate[s]    = shifted ? source_gate[SHIFTED] : 2'b00;
-        assign target[s]  = source_target[SHIFTED];
-        assign value[s]   = source_value[SHIFTED];
-        assign own_hit[s] = source_own_hit[SHIFTED];
-        assign crossing[s]   = source_cross[SHIFTED];
-        assign form[s]    = source_form[SHIFTED];
-        assign high[s]    = source_high[SHIFTED];
-      end
+      assign gate[s]     = source_gate[SOURCE];
+      assign target[s]   = source_target[SOURCE];
+      assign value[s]    = source_value[SOURCE];
+      assign own_hit[s]  = source_own_hit[SOURCE];
+      assign crossing[s] = source_cross[SOURCE];
+      assign form[s]     = source_form[SOURCE];
+      assign high[s]     = source_high[SOURCE];
     end
 
     if (b < 3) begin : g_window
@@ -158,9 +138,9 @@ module fecd_window
         assign load_index    = window_index[b+1];
         assign load_armed    = window_updated_armed[b+1];
       end else begin : g_from_complete
-        assign load_syndrome = complete_syndrome;
+        assign load_syndrome = complete_updated_syndrome;
         assign load_index    = complete_index;
-        assign load_armed    = complete_armed;
+        assign load_armed    = complete_updated_armed;
       end
 
       fecd_state_bank #(
@@ -169,13 +149,13 @@ module fecd_window
         .clk              (clk),
         .test_mode        (test_mode),
         .step             (step),
-        .shift            (shift),
+        .shift            (shifted),
         .word             (read_word),
         .gate             (gate),
         .target           (target),
         .value            (value),
         .own_hit          (own_hit),
-        .crossing            (crossing),
+        .crossing         (crossing),
         .form             (form),
         .high             (high),
         .load_syndrome    (load_syndrome),
@@ -191,49 +171,48 @@ module fecd_window
       fecd_complete_bank #(
         .SLOTS (SLOTS)
       ) u_bank (
-        .clk                 (clk),
-        .test_mode           (test_mode),
-        .step                (step),
-        .shift               (shift),
-        .step_word           (step_word),
-        .word                (read_word),
-        .gate                (gate),
-        .target              (target),
-        .value               (value),
-        .own_hit             (own_hit),
-        .crossing               (crossing),
-        .form                (form),
-        .high                (high),
-        .row_syndrome        (row_syndrome),
-        .row_reliability     (row_reliability),
-        .row_column          (row_column),
-        .load_syndrome       (column_syndrome),
-        .load_row            (column_row),
-        .load_reliability    (column_reliability),
-        .updated_syndrome    (complete_syndrome),
-        .updated_index       (complete_index),
-        .updated_reliability (complete_reliability),
-        .updated_used        (complete_used)
+        .clk              (clk),
+        .test_mode        (test_mode),
+        .step             (step),
+        .shift            (shifted),
+        .step_word        (step_word),
+        .cfg_level        (cfg_level),
+        .word             (read_word),
+        .gate             (gate),
+        .target           (target),
+        .value            (value),
+        .own_hit          (own_hit),
+        .crossing         (crossing),
+        .form             (form),
+        .high             (high),
+        .row_syndrome     (row_syndrome),
+        .row_reliability  (row_reliability),
+        .row_column       (row_column),
+        .load_syndrome    (column_syndrome),
+        .load_row         (column_row),
+        .load_reliability (column_reliability),
+        .syndrome         (complete_syndrome),
+        .index            (complete_index),
+        .used             (complete_used),
+        .updated_syndrome (complete_updated_syndrome),
+        .updated_armed    (complete_updated_armed)
       );
     end
-  end
-
-  // Arming as a completed entry enters P2
-  for (genvar e = 0; e < 64; e++) begin : g_arm
-    assign complete_armed[e] = !complete_used[e] & (complete_reliability[e] <= cfg_level);
   end
 
   // ---------------------------------------------------------------------------
   // Read step: decoders
   // ---------------------------------------------------------------------------
 
+  logic                                   pipe_clk;
   logic [DECODERS-1:0]                    propose;
   logic [DECODERS-1:0]                    nonzero;
   logic [DECODERS-1:0]                    double;
   logic [DECODERS-1:0][7:0]               read_syndrome;
   logic [DECODERS-1:0]                    flips_index;
   logic [DECODERS-1:0][1:0][6:0]          position;
-  logic [DECODERS-1:0][1:0][2:0]          block;
+  logic [DECODERS-1:0][6:0]               read_index;
+  logic [DECODERS-1:0][7:0]               read_column;
   logic [DECODERS-1:0][1:0]               flip;
   logic [DECODERS-1:0][1:0][DECODERS-1:0] collide;
 
@@ -241,40 +220,86 @@ module fecd_window
     localparam int ROLE = decoder_role(DECODERS, k);
     localparam int FORM = decoder_form(DECODERS, k);
 
+    localparam logic [5:0] FIRST  = form_codeword(FORM, 6'd0);
+    localparam logic [5:0] SECOND = form_codeword(FORM, 6'd1);
+
     logic [5:0] codeword;
-    logic [6:0] read_index;
+    logic [5:0] ahead_codeword;
+    logic [7:0] next_syndrome;
+    logic [6:0] next_index;
+    logic [6:0] next_second_index;
+    logic       next_armed;
+    logic [6:0] first_index;
+    logic [6:0] ahead_index;
+    logic [6:0] index_ahead;
+    logic [7:0] column_ahead;
     logic       read_armed;
     logic       valid;
 
-    assign codeword            = form_codeword(FORM, step_word);
-    assign read_syndrome[k]    = window_syndrome[ROLE][codeword];
-    assign read_index          = window_index[ROLE][codeword];
-    assign read_armed          = window_armed[ROLE][codeword];
-    assign valid               = pair_valid[ROLE] & !restart;
-    assign nonzero[k]          = valid & (|read_syndrome[k]);
+    // Entries of steps 0 and 1 in the next newer bank, before the banks shift
+    if (ROLE < 2) begin : g_next_window
+      assign next_syndrome     = window_syndrome[ROLE+1][FIRST];
+      assign next_index        = window_index[ROLE+1][FIRST];
+      assign next_second_index = window_index[ROLE+1][SECOND];
+      assign next_armed        = window_armed[ROLE+1][FIRST];
+    end else begin : g_next_complete
+      assign next_syndrome     = complete_syndrome[FIRST];
+      assign next_index        = complete_index[FIRST];
+      assign next_second_index = complete_index[SECOND];
+      assign next_armed        = !complete_used[FIRST];
+    end
+
+    assign codeword         = form_codeword(FORM, step_word);
+    assign read_syndrome[k] = shifted ? next_syndrome : window_syndrome[ROLE][codeword];
+    assign read_armed       = shifted ? next_armed : window_armed[ROLE][codeword];
+    assign valid            = pair_valid[ROLE] & !restart;
+    assign nonzero[k]       = valid & (|read_syndrome[k]);
+
+    // The index of a window entry changes only when the banks shift, so it
+    // is read one step ahead with its column. This relies on the word
+    // advancing by one at every step but a restart, which starts at word 0
+    // and reads its entry directly.
+    assign ahead_codeword = form_codeword(FORM, step_word + 6'd1);
+    assign first_index    = shifted ? next_index : window_index[ROLE][FIRST];
+
+    always_comb begin
+      if (step_word == 6'd63) begin
+        ahead_index = next_index;
+      end else if (shifted) begin
+        ahead_index = next_second_index;
+      end else begin
+        ahead_index = window_index[ROLE][ahead_codeword];
+      end
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      index_ahead  <= ahead_index;
+      column_ahead <= code_column(ahead_index);
+    end
+
+    assign read_index[k]  = restart ? first_index : index_ahead;
+    assign read_column[k] = restart ? code_column(first_index) : column_ahead;
 
     fecd_decoder u_decoder (
-      .active      (valid & cfg_enable),
-      .syndrome    (read_syndrome[k]),
-      .index       (read_index),
-      .armed       (read_armed),
-      .propose     (propose[k]),
-      .double      (double[k]),
-      .position    (position[k]),
-      .flips_index (flips_index[k])
+      .active       (valid & cfg_enable),
+      .syndrome     (read_syndrome[k]),
+      .index        (read_index[k]),
+      .index_column (read_column[k]),
+      .armed        (read_armed),
+      .propose      (propose[k]),
+      .double       (double[k]),
+      .position     (position[k]),
+      .flips_index  (flips_index[k])
     );
 
     assign flip[k][0] = propose[k];
     assign flip[k][1] = propose[k] & double[k];
 
-    // Left flips fall in the pair's own left block, right flips in the next
-    for (genvar j = 0; j < 2; j++) begin : g_flip
-      assign block[k][j] = position[k][j][6] ? role_block[2-ROLE] : role_block[3-ROLE];
-    end
   end
 
   // Decoders on neighbouring pairs share exactly one bit: position c_older
-  // of the newer codeword and position 64+c_newer of the older one.
+  // of the newer codeword and position 64+c_newer of the older one. A found
+  // position is matched through its column, which skips the position lookup.
   for (genvar k = 0; k < DECODERS; k++) begin : g_collide_row
     for (genvar m = 0; m < DECODERS; m++) begin : g_collide
       localparam int ROLE_K = decoder_role(DECODERS, k);
@@ -283,21 +308,30 @@ module fecd_window
       if (ROLE_K == ROLE_M + 1 || ROLE_M == ROLE_K + 1) begin : g_neighbour
         localparam bit NEWER = ROLE_K == ROLE_M + 1;
 
-        logic [5:0]      own_codeword;
-        logic [5:0]      other_codeword;
-        logic [6:0]      shared_own;
-        logic [6:0]      shared_other;
-        logic [1:0]      own_has;
-        logic [1:0]      other_has;
+        logic [5:0] own_codeword;
+        logic [5:0] other_codeword;
+        logic [6:0] shared_own;
+        logic [6:0] shared_other;
+        logic [7:0] own_column;
+        logic [7:0] other_column;
+        logic [1:0] own_has;
+        logic [1:0] other_has;
 
         assign own_codeword   = form_codeword(decoder_form(DECODERS, k), step_word);
         assign other_codeword = form_codeword(decoder_form(DECODERS, m), step_word);
         assign shared_own     = {!NEWER, other_codeword};
         assign shared_other   = {NEWER, own_codeword};
+        assign own_column     = code_column(shared_own);
+        assign other_column   = code_column(shared_other);
+
+        // A double decode finds its second flip where the syndrome equals
+        // the sum of the two columns.
+        assign own_has[0]   = flip[k][0] & (double[k] ? (read_index[k] == shared_own) : (read_syndrome[k][7:1] == own_column[7:1]));
+        assign own_has[1]   = flip[k][1] & (read_syndrome[k][7:1] == (read_column[k][7:1] ^ own_column[7:1]));
+        assign other_has[0] = flip[m][0] & (double[m] ? (read_index[m] == shared_other) : (read_syndrome[m][7:1] == other_column[7:1]));
+        assign other_has[1] = flip[m][1] & (read_syndrome[m][7:1] == (read_column[m][7:1] ^ other_column[7:1]));
 
         for (genvar j = 0; j < 2; j++) begin : g_flip
-          assign own_has[j]   = flip[k][j] & (position[k][j] == shared_own);
-          assign other_has[j] = flip[m][j] & (position[m][j] == shared_other);
           assign collide[k][j][m] = own_has[j] & (|other_has);
         end
       end else begin : g_apart
@@ -306,8 +340,6 @@ module fecd_window
       end
     end
   end
-
-  logic pipe_clk;
 
   fecd_clock_gate u_pipe_gate (
     .clk       (clk),
@@ -323,7 +355,7 @@ module fecd_window
     pending_syndrome    <= read_syndrome;
     pending_flips_index <= flips_index;
     pending_position    <= position;
-    pending_block       <= block;
+    pending_role_block  <= role_block[3:0];
     pending_collide     <= collide;
   end
 
@@ -350,10 +382,11 @@ module fecd_window
     .DECODERS (DECODERS)
   ) u_arbiter (
     .shifted           (shifted),
-    .propose           (pending_propose & {DECODERS{!restart}}),
+    .restart           (restart),
+    .propose           (pending_propose),
     .double            (pending_double),
     .stale             (stale),
-    .nonzero           (pending_nonzero & {DECODERS{!restart}}),
+    .nonzero           (pending_nonzero),
     .left              (left),
     .collide           (pending_collide),
     .queue_free        (queue_free),
@@ -515,14 +548,17 @@ module fecd_window
     .gclk      (grant_clk)
   );
 
+  // Left flips fall in the pair's own left block, right flips in the next
   for (genvar k = 0; k < DECODERS; k++) begin : g_coordinate
+    localparam int ROLE = decoder_role(DECODERS, k);
+
     logic [5:0] codeword;
 
     assign codeword = form_codeword(decoder_form(DECODERS, k), read_word);
 
     for (genvar j = 0; j < 2; j++) begin : g_flip
       always_ff @(posedge grant_clk) begin
-        grant_block[2*k+j] <= pending_block[k][j];
+        grant_block[2*k+j] <= left[k][j] ? pending_role_block[3-ROLE] : pending_role_block[2-ROLE];
         grant_row[2*k+j]   <= left[k][j] ? pending_position[k][j][5:0] : codeword;
         grant_col[2*k+j]   <= left[k][j] ? codeword : pending_position[k][j][5:0];
       end

@@ -110,15 +110,13 @@ package fecd_window_pkg;
     return decoder_role(decoders, source - 3 - decoders) + 1;
   endfunction
 
-  // Source on a slot of bank b (3 is the completing bank), in the normal
-  // grant step (shifted 0) or in the one after a bank shift (shifted 1),
-  // where writes land one role lower. -1 leaves the slot idle.
-  function automatic int slot_source(input int decoders, input int bank, input int shifted,
-                                     input int slot);
+  // Source on a slot of bank b (3 is the completing bank), -1 leaving the
+  // slot idle
+  function automatic int slot_source(input int decoders, input int bank, input int slot);
     int count;
     count = 0;
     for (int source = 0; source < 3 + 2 * decoders; source++) begin
-      if (source_bank(decoders, source) == bank + shifted) begin
+      if (source_bank(decoders, source) == bank) begin
         if (count == slot) begin
           return source;
         end
@@ -131,9 +129,9 @@ package fecd_window_pkg;
   function automatic int bank_slots(input int decoders, input int bank);
     int slots;
     slots = 0;
-    for (int slot = 0; slot < 3 + 2 * decoders; slot++) begin
-      if (slot_source(decoders, bank, 0, slot) >= 0 || slot_source(decoders, bank, 1, slot) >= 0) begin
-        slots = slot + 1;
+    for (int source = 0; source < 3 + 2 * decoders; source++) begin
+      if (source_bank(decoders, source) == bank) begin
+        slots++;
       end
     end
     return slots;
