@@ -40,18 +40,18 @@ The findings of the first review are listed below.
    R4    The double-error step always          serious   Step taken at or below the level      directed
          succeeds, so a tied minimum adds                and once per entry; tie rule fixed
          errors                                          (spec 3.3, 3.4; see S1 and S2)
-   R5    With three decoders half of P2 is     serious   One decoder on a pair takes           directed at
-         never decoded                                   codeword w (spec 3.5)                 DECODERS = 4;
-                                                                                               model at 3
+   R5    With three decoders half of P2 is     serious   One decoder on a pair takes           directed, with
+         never decoded                                   codeword w (spec 3.5)                 DECODERS = 3
+                                                                                               built
    R6    After a core reset the first block    serious   Loaded flags; no decode of a pair     core_reset,
          has no predecessor and the drain                until both blocks are loaded;         misplaced
          reads unwritten SRAMs                           out_valid low until the first
                                                          loaded block drains (spec 3.2)
-   R7    A register reset alone clears         serious   Applied copy in the core; payload     reg_reset
+   R7    A register reset alone clears         serious   Applied copy in the core; payload     register_reset
          counters or changes settings                    and request phase kept through
                                                          wb_rst_i (interface 5.2)
    R8    The latency bound rests on an         serious   Gearbox rule stated and checked by    line_rate,
-         unstated input rule                             the bench; clustered run for          clustered
+         unstated input rule                             the bench; clustered-gap run for      gaps
                                                          function (spec 1.5, 8.1)
    R9    Slice cell estimate short (38,000     serious   None to the rule: DECODERS set        first synthesis
          against 28,000)                                 within 3 to 6 nearest the estimate,   (spec 9.1)
@@ -89,8 +89,8 @@ specification before the RTL was written.
    S2    The unique-minimum condition blocks   serious   Uniqueness dropped; the lowest        directed
          the correction of a four-error                  least reliable position is kept on
          square with tied minima                         a tie (spec 3.3)
-   S3    A register reset sends a false        serious   Request phase and payload kept        reg_reset,
-         request that loads defaults into                through wb_rst_i; a new request       both_resets
+   S3    A register reset sends a false        serious   Request phase and payload kept        register_reset,
+         request that loads defaults into                through wb_rst_i; a new request       power_on
          the core                                        waits for the acknowledge; the core
                                                          adopts the phase in reset
                                                          (interface 4.2, 5)

@@ -224,15 +224,15 @@ completing entries, in flip-flops. The fields are listed below.
 
 .. table:: State file entry fields
 
-   ==========  ======  ============================  ========================
-   Field       Bits    Window entry (P0, P1, P2)     Completing entry
-   ==========  ======  ============================  ========================
-   syndrome    8       current syndrome              partial, then full
-   index       7       least reliable position       column part, then full
-   armed       1       double-error step allowed     not held
-   reliability 3       not held                      least reliability
-   used        1       not held                      index already flipped
-   ==========  ======  ============================  ========================
+   ===========  ======  ============================  ========================
+   Field        Bits    Window entry (P0, P1, P2)     Completing entry
+   ===========  ======  ============================  ========================
+   syndrome     8       current syndrome              partial, then full
+   index        7       least reliable position       column part, then full
+   armed        1       double-error step allowed     not held
+   reliability  3       not held                      least reliability
+   used         1       not held                      index already flipped
+   ===========  ======  ============================  ========================
 
 At the end of step 63 the banks shift by one role: P0 leaves, P1 becomes
 P0, P2 becomes P1, the completing entries become P2, and the column

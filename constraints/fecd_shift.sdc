@@ -1,0 +1,108 @@
+# ==============================================================================
+# fecd_shift.sdc: fecd and fecd_revb constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name wb_clk -period 10000 [get_ports wb_clk_i]
+set_clock_uncertainty -setup 30 [get_clocks {clk wb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk wb_clk}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift holds scan enable and test mode high
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+# Timing views leave the driver out, because write_timing_model would count
+# it into every arc
+if {![info exists ::env(FECD_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+# 5% on-chip variation on every cell and net
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its delays take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival wb_clk]
+
+# ------------------------------------------------------------------------------
+# Input bus, clk
+# ------------------------------------------------------------------------------
+
+set input_bus [get_ports {in_valid in_start in_data[*]}]
+set_input_delay {*}$core -max 400 $input_bus
+set_input_delay {*}$core -min 0 $input_bus
+
+# ------------------------------------------------------------------------------
+# Output bus and status, clk
+# ------------------------------------------------------------------------------
+
+set output_bus [get_ports {out_valid out_start out_data[*] st_*}]
+set_output_delay {*}$core -max 500 $output_bus
+set_output_delay {*}$core -min 0 $output_bus
+
+# ------------------------------------------------------------------------------
+# Scan chains, clk
+# ------------------------------------------------------------------------------
+
+set test_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# Core reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously and released through the core reset
+# synchronizer, so it is bounded by one shift period instead of a budget
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer absorbs any hold miss on the asynchronous reset
+set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
+# Register port, wb_clk
+# ------------------------------------------------------------------------------
+
+set register_inputs [get_ports {wb_rst_i wb_cyc_i wb_stb_i wb_we_i wb_adr_i[*] wb_sel_i[*] wb_dat_i[*]}]
+set_input_delay {*}$register -max 4500 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+
+set register_outputs [get_ports {wb_dat_o[*] wb_ack_o}]
+set_output_delay {*}$register -max 4500 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and wb_clk
+# ------------------------------------------------------------------------------
+
+# clk and wb_clk are asynchronous. Handshake requests and acknowledges pass
+# through synchronizers and the control and counter words are held stable while
+# they are sampled, so each crossing is only bounded by the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks wb_clk]
+# Same bound in the other direction, for the request and the held control word
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks wb_clk] -to [get_clocks clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks wb_clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks wb_clk] -to [get_clocks clk]

@@ -1,0 +1,47 @@
+# ==============================================================================
+# config.mk: fecd top level flow settings, base revision
+# ==============================================================================
+
+export DESIGN_NAME            ?= fecd
+export DESIGN_NICKNAME        ?= fecd
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ------------------------------------------------------------------------------
+# Hardened slice
+# ------------------------------------------------------------------------------
+
+export SLICE_RESULTS          ?= $(FECD_ROOT)/build/flow/fecd_slice/results/asap7/fecd_slice/base
+export SYNTH_BLACKBOXES        = fecd_slice
+export SYNTH_SCRIPT            = $(FECD_SCRIPTS)/synth_top.tcl
+export ADDITIONAL_LEFS        += $(SLICE_RESULTS)/fecd_slice.lef
+export SLOW_LIB_FILES         += $(SLICE_RESULTS)/fecd_slice_slow.lib
+export FAST_LIB_FILES         += $(SLICE_RESULTS)/fecd_slice_fast.lib
+export TYP_LIB_FILES          += $(SLICE_RESULTS)/fecd_slice_typ.lib
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+export SDC_FILE                = $(FECD_ROOT)/constraints/fecd_func.sdc
+export FECD_SDC                = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export WEST_STRIP_WIDTH        = 25
+export EAST_BAND_WIDTH         = 20
+export SOUTH_BAND_HEIGHT       = 40
+export NORTH_BAND_HEIGHT       = 24
+export SLICE_CHANNEL           = 10
+export SRAM_PAIR_GAP           = 30
+export SRAM_SLICE_GAP          = 4
+export KEEPOUT_SIZE            = 35
+export REVB_CUT                = 12
+export NORTH_CUT              ?= 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER       = M7

@@ -1,0 +1,30 @@
+# ==============================================================================
+# config.mk: fecd_slice partition flow settings
+# ==============================================================================
+
+export DESIGN_NAME             = fecd_slice
+export DESIGN_NICKNAME         = fecd_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+export SDC_FILE                = $(FECD_ROOT)/constraints/fecd_slice_func.sdc
+export FECD_SDC                = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export TARGET_UTILIZATION      = 48
+export AREA_GROWTH             = 1.2
+export CORE_ASPECT             = 2
+export SRAM_COLUMN_HEIGHT      = 145
+export MIN_STRIP_WIDTH         = 50
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER       = M6

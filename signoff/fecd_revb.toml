@@ -1,0 +1,134 @@
+# ==============================================================================
+# fecd_revb.toml: sign-off configuration of the Rev B top level
+# ==============================================================================
+
+include = "signoff/fecd_revb.limits.toml"
+design = "designs/fecd_revb.json"
+
+[files]
+synth = "build/flow/fecd_revb/results/asap7/fecd_revb/base/1_2_yosys.v"
+odb   = "build/flow/fecd_revb/results/asap7/fecd_revb/base/6_final.odb"
+gds   = "build/flow/fecd_revb/results/asap7/fecd_revb/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fecd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fecd_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+# Shift keeps the functional budgets on the functional ports
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["out_*", "st_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["wb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.25]
+
+# Scan shift runs at 100 MHz and leaves 40% of its period outside
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# The slice is signed off on its own and taken here by its views
+[[macro]]
+name  = "fecd_slice"
+lef   = "build/flow/fecd_slice/results/asap7/fecd_slice/base/fecd_slice.lef"
+gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/base/6_final.gds"
+lib   = { slow = "build/flow/fecd_slice/results/asap7/fecd_slice/base/fecd_slice_slow.lib", typical = "build/flow/fecd_slice/results/asap7/fecd_slice/base/fecd_slice_typ.lib", fast = "build/flow/fecd_slice/results/asap7/fecd_slice/base/fecd_slice_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan flops are swapped in and stitched by location after synthesis, and the RTL ties their scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan shift holds the core reset inactive, and its synchronizer is no scan flop"
+
+# Register names as the register file and core control RTL gives them at
+# the time of writing. They must be confirmed with the RTL before the first
+# whole run, since a name that matches nothing fails.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fecd.u_regs.request"]
+reason = "register-side request toggle of the transfer handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fecd.u_control.acknowledge", "u_fecd.u_control.waiting"]
+reason = "core-side acknowledge and waiting flag, which also reload the register side after wb_rst_i"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fecd.u_reset_sync.rst_n_out", "u_fecd.st_sync"]
+reason = "core reset state and stream sync status, read by the register side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fecd.u_regs.transfer_level", "u_fecd.u_regs.transfer_enable", "u_fecd.u_regs.transfer_clear", "u_fecd.u_regs.transfer_snapshot"]
+reason = "transfer words, held by the register side from the request until the acknowledge returns and sampled under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fecd.u_control.snapshot"]
+reason = "counter snapshot, held by the core side and copied once the synchronized acknowledge has settled"

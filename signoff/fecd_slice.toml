@@ -1,0 +1,81 @@
+# ==============================================================================
+# fecd_slice.toml: sign-off configuration of the slice partition
+# ==============================================================================
+
+include = "signoff/fecd_slice.limits.toml"
+design = "designs/fecd_slice.json"
+
+[files]
+synth = "build/flow/fecd_slice/results/asap7/fecd_slice/base/1_2_yosys.v"
+odb   = "build/flow/fecd_slice/results/asap7/fecd_slice/base/6_final.odb"
+gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fecd_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fecd_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Every input comes straight from a top-level register and every output is
+# registered here, so each side of a slice port gets a quarter period
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["row_*", "cfg_*", "rst_n"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["dec_*", "ev_*"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.25]
+
+# Scan shift runs at 100 MHz and leaves 40% of its period outside
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
