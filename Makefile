@@ -86,12 +86,42 @@ early-fecd_slice: fecd_slice-place
 early-fecd early-fecd_revb: early-%: %-synth
 	signoff run signoff/$*.toml --early $(call results,$*)/1_2_yosys.v
 
+.PHONY: report-fecd_slice report-fecd report-fecd_revb
+report-fecd_slice report-fecd report-fecd_revb: report-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
 .PHONY: check-fecd_slice check-fecd check-fecd_revb
 check: check-fecd_slice
 check-fecd_slice check-fecd check-fecd_revb: check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  CHECK_ODB=$(or $(CHECK_ODB),$(call results,$*)/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan \
 	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/3_place.odb)
+
+# ------------------------------------------------------------------------------
+# Tests (the README's test command)
+# ------------------------------------------------------------------------------
+
+.PHONY: test model-check bench
+test: model-check bench
+
+model-check:
+	python3 model/test_model.py
+
+# Testbench on the RTL, with its mutants, at the base top
+bench:
+	signoff lock
+	signoff run signoff/fecd.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fecd.bench
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/pictures
+	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen \
+	  PICTURE_ODB=$(call results,$(level))/3_place.odb PICTURE_PNG=doc/pictures/$(level)_place.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl &&) true
 
 .PHONY: clean
 clean:

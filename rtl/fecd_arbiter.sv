@@ -15,11 +15,13 @@ module fecd_arbiter
   input  logic [DECODERS-1:0]                    nonzero,
   input  logic [DECODERS-1:0][1:0]               left,
   input  logic [DECODERS-1:0][1:0][DECODERS-1:0] collide,
-  input  logic [4:0][3:0]                        queue_free,
+  input  logic [4:0][3:0]                        queue_room,
+  input  logic [4:0][2:0]                        pending_grants,
   output logic [DECODERS-1:0]                    admit,
   output logic [DECODERS-1:0][1:0]               grant,
   output logic [DECODERS-1:0][1:0]               crossing,
   output logic [3:0]                             grant_count,
+  output logic [4:0][2:0]                        role_grants,
   output logic [2:0]                             cancel_count,
   output logic [2:0]                             held_count,
   output logic [1:0]                             uncorrected_count
@@ -48,9 +50,16 @@ module fecd_arbiter
   // ---------------------------------------------------------------------------
 
   // Queues are numbered by block role in the read step. After a bank shift
-  // every block has moved one role on. The free counts are turned into
-  // thresholds first, so that the room check is an AND-OR of flags.
+  // every block has moved one role on. The queue room comes from registers
+  // and the last step's grants are still pending, so both are taken off.
+  // The free counts are then turned into thresholds, so that the room
+  // check is an AND-OR of flags.
+  logic [4:0][3:0]    queue_free;
   logic [3:0][MOST:1] room;
+
+  for (genvar r = 0; r < 5; r++) begin : g_queue_free
+    assign queue_free[r] = queue_room[r] - 4'(pending_grants[r]);
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_free
     logic [3:0] free;
@@ -163,6 +172,22 @@ module fecd_arbiter
   assign counted_cancel = cancel & {DECODERS{!restart}};
   assign counted_held   = surviving & ~selected & {DECODERS{!restart}};
   assign counted_failed = nonzero & ~selected & {DECODERS{!restart}};
+
+  // Granted flips by block role of the grant step
+  always_comb begin
+    role_grants = '0;
+    for (int k = 0; k < DECODERS; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        if (grant[k][j]) begin
+          if (left[k][j]) begin
+            role_grants[3 - decoder_role(DECODERS, k) + 32'(shifted)] += 3'd1;
+          end else begin
+            role_grants[2 - decoder_role(DECODERS, k) + 32'(shifted)] += 3'd1;
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     grant_count       = 4'd0;

@@ -19,7 +19,7 @@ module fecd_flip_queue #(
   output logic                  pop,
   output logic [5:0]            head_row,
   output logic [5:0]            head_col,
-  output logic [3:0]            free,
+  output logic [3:0]            room,
   output logic [2:0]            head,
   output logic [3:0]            occupancy,
   output logic [DEPTH-1:0][5:0] entry_row,
@@ -36,7 +36,6 @@ module fecd_flip_queue #(
   logic [1:0][2:0]       quad_count;
   logic [DEPTH-1:0]      write;
   logic [2:0]            tail;
-  logic [3:0]            room;
   logic [3:0]            occupancy_next;
   logic [5:0]            pending_row;
   logic [5:0]            pending_col;
@@ -84,7 +83,6 @@ module fecd_flip_queue #(
   assign head_row = (occupancy != 4'd0) ? entry_row[head] : pending_row;
   assign head_col = (occupancy != 4'd0) ? entry_col[head] : pending_col;
   assign pop = pop_allowed & ((occupancy != 4'd0) | (|pending));
-  assign free = room - pending_count;
 
   // Pointers and occupancy. A pending grant popped in its own step is still
   // written at the tail, and the head moves past it.

@@ -82,7 +82,7 @@ module fecd_slice #(
   // Decode window
   // ---------------------------------------------------------------------------
 
-  logic [4:0][3:0] queue_free;
+  logic [4:0][3:0] queue_room;
   logic [7:0]      grant_valid;
   logic [7:0][2:0] grant_block;
   logic [7:0][5:0] grant_row;
@@ -107,7 +107,7 @@ module fecd_slice #(
     .row_data          (input_data),
     .pair_valid        (pair_valid),
     .role_block        (role_block),
-    .queue_free        (queue_free),
+    .queue_room        (queue_room),
     .cfg_level         (cfg_level),
     .cfg_enable        (cfg_enable),
     .grant_valid       (grant_valid),
@@ -126,7 +126,7 @@ module fecd_slice #(
 
   logic                                  drain_read;
   logic [5:0][5:0]                       block_role;
-  logic [5:0][3:0]                       block_free;
+  logic [5:0][3:0]                       block_room;
   logic [5:0][2:0]                       head;
   logic [5:0][3:0]                       occupancy;
   logic [5:0][FLIP_QUEUE_DEPTH-1:0][5:0] entry_row;
@@ -171,7 +171,7 @@ module fecd_slice #(
       .pop         (pop),
       .head_row    (head_row),
       .head_col    (head_col),
-      .free        (block_free[k]),
+      .room        (block_room[k]),
       .head        (head[k]),
       .occupancy   (occupancy[k]),
       .entry_row   (entry_row[k]),
@@ -213,12 +213,12 @@ module fecd_slice #(
     end
   end
 
-  // Free entries by role
+  // Free entries by role, before the pending grants that the window counts
   always_comb begin
     for (int role = 1; role <= 5; role++) begin
-      queue_free[role-1] = 4'd0;
+      queue_room[role-1] = 4'd0;
       for (int block = 0; block < 6; block++) begin
-        queue_free[role-1] |= {4{block_role[block][role]}} & block_free[block];
+        queue_room[role-1] |= {4{block_role[block][role]}} & block_room[block];
       end
     end
   end

@@ -19,7 +19,7 @@ module fecd_window
   input  logic [255:0]    row_data,
   input  logic [2:0]      pair_valid,
   input  logic [4:0][2:0] role_block,
-  input  logic [4:0][3:0] queue_free,
+  input  logic [4:0][3:0] queue_room,
   input  logic [2:0]      cfg_level,
   input  logic            cfg_enable,
   output logic [7:0]      grant_valid,
@@ -368,6 +368,8 @@ module fecd_window
   logic [DECODERS-1:0][1:0] crossing;
   logic [DECODERS-1:0][1:0] left;
   logic [3:0]               step_grant_count;
+  logic [4:0][2:0]          role_grants;
+  logic [4:0][2:0]          pending_grants;
   logic [2:0]               step_cancel_count;
   logic [2:0]               step_held_count;
   logic [1:0]               step_uncorrected_count;
@@ -389,7 +391,9 @@ module fecd_window
     .nonzero           (pending_nonzero),
     .left              (left),
     .collide           (pending_collide),
-    .queue_free        (queue_free),
+    .queue_room        (queue_room),
+    .pending_grants    (pending_grants),
+    .role_grants       (role_grants),
     .admit             (admit),
     .grant             (grant),
     .crossing             (crossing),
@@ -519,6 +523,7 @@ module fecd_window
       pending_nonzero   <= '0;
       stale             <= '0;
       grant_valid       <= '0;
+      pending_grants    <= '0;
       grant_count       <= '0;
       cancel_count      <= '0;
       held_count        <= '0;
@@ -528,6 +533,7 @@ module fecd_window
       pending_nonzero   <= nonzero;
       stale             <= written;
       grant_valid       <= step_grant_valid;
+      pending_grants    <= (step_word == 6'd63) ? {role_grants[3:0], 3'd0} : role_grants;
       grant_count       <= step_grant_count;
       cancel_count      <= step_cancel_count;
       held_count        <= step_held_count;
