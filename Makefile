@@ -121,7 +121,8 @@ pictures:
 	mkdir -p doc/pictures
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen \
 	  PICTURE_ODB=$(call results,$(level))/3_place.odb PICTURE_PNG=doc/pictures/$(level)_place.png \
-	  openroad -no_init -exit scripts/layout_picture.tcl &&) true
+	  openroad -no_init -exit scripts/layout_picture.tcl && \
+	  convert doc/pictures/$(level)_place.png -resize '800x800>' -colors 64 doc/pictures/$(level)_place.png &&) true
 
 .PHONY: clean
 clean:

@@ -239,7 +239,8 @@ below with their outcome.
 rst_n must be held low for at least 4 clk cycles. It clears the core's
 control state: the input and start pipelines, every slice's start state,
 loaded flags, flip queues and decode pipeline, the event counts, the
-output and status registers and the six counters. SRAM contents and
+output and status registers and the six counters. Control outputs fall at
+the first rising edge of clk after rst_n falls. SRAM contents and
 datapath registers keep their values, which are never used before they are
 written again. The core's settings return to their defaults and the core
 waits for its settings: after rst_n is released, the register side sends

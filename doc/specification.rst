@@ -485,6 +485,28 @@ pin, every macro and every slice lies below that strip, so Rev B keeps
 their coordinates, and only the north edge and the status pins move 12 um
 down, in order.
 
+7.3 Sizes
+---------
+
+The floorplan scripts derive the outlines from the synthesized netlist, so
+they follow the RTL. The slice core is the synthesized cell area with scan
+flip-flops times 1.2, plus five hold buffers on each of the 1,584 SRAM
+inputs, plus the six SRAMs, over 48%, at an aspect of 2. The top adds a
+25 um west strip, four slices with 10 um channels and a 20 um east band in
+width, and a 40 um south band, the SRAM pairs, a 4 um gap, the slice and a
+24 um north band in height. The outlines of the placed runs are listed
+below.
+
+.. table:: Outlines at placement
+
+   ============  ===================  ======================================
+   Level         Outline (um)         Basis
+   ============  ===================  ======================================
+   fecd_slice    core 143.2 x 286.7   62,576 synthesized cells (run 04)
+   fecd          die 674.4 x 413.6    slice outline of run 04
+   fecd_revb     die 674.4 x 401.6    base less the northern 12 um
+   ============  ===================  ======================================
+
 8. Budgets
 ==========
 

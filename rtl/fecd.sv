@@ -312,7 +312,7 @@ module fecd (
     .count_cancelled   (count_cancelled),
     .count_held        (count_held),
     .count_restart     (count_restart),
-    .count_block       (out_start),
+    .count_block       (north_start),
     .snapshot          (snapshot)
   );
 

@@ -7,6 +7,14 @@ export DESIGN_NICKNAME         = fecd_slice
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Top-level files stay out, so that an edit there does not rebuild the slice
+export TOP_ONLY_RTL            = fecd.sv fecd_revb.sv fecd_deint.sv fecd_control.sv fecd_regs.sv
+export VERILOG_FILES           = $(filter-out $(addprefix $(FECD_RTL)/,$(TOP_ONLY_RTL)),$(sort $(wildcard $(FECD_RTL)/*.sv)))
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 

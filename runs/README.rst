@@ -1,0 +1,50 @@
+..
+   ===========================================================================
+   README.rst : table of implementation runs
+   ===========================================================================
+
+==============
+Run Table
+==============
+
+Every run that decided something is listed below, with its record. Timing
+is setup and hold at placement, with estimated parasitics and ideal
+clocks, slow corner for setup and fast for hold, 30 ps uncertainty and 5%
+derate, from ``make report-LEVEL`` (scripts/report_place.tcl). Overflow is
+the placer's final weighted routing congestion, since no level has been
+routed yet. Area is standard-cell area without the macros, and
+utilization counts cells, taps and macros over the core.
+
+.. table:: Runs
+
+   ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
+   Run   Commit      Level       Stage      WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Cells (um2)  Util.
+   ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
+   01    60b030c     fecd_slice  synthesis  -         -           -         -           -      -            -
+   02    (note 1)    fecd_slice  placement  -308      -524,402    +8.6      1.08        -      9,798        44.2%
+   03    a2b25a3     fecd_slice  placement  -184      -217,965    +6.3      not read    -      (note 2)     44%
+   04    e35eb01     fecd_slice  placement  -14.8     -27.5       +3.8      1.06        -      8,264        42.9%
+   05    e35eb01     fecd        placement  +10.4     0           -5.0      not read    -      (note 3)     69%
+   06    e35eb01     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     72%
+   ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
+
+Note 1: the RTL of that run was the working tree before 60b030c, with
+DECODERS = 4 and the first decode window. Note 2: design area 18,181 um2
+with the macros. Note 3: the tops ran with the slice abstract of run 04
+and the output-stage change of run 06's record; their design area with
+macros and slices is 184,171 um2 (fecd) and 184,250 um2 (fecd_revb). Hold
+at placement is before any hold repair and with ideal clocks.
+
+The testbench and mutant runs are recorded in the same way.
+
+.. table:: Verification runs
+
+   ====  ==========  ===================================  ==============================================
+   Run   Commit      Check                                Result
+   ====  ==========  ===================================  ==============================================
+   B1    b161125     signoff --only lock,design,bench     PASS, 16 of 16 items, latency 473 cycles,
+                                                          230.4 Gb/s
+   B2    a2b25a3     signoff --only lock,design,bench     PASS, 16 of 16 items
+   M1    a2b25a3     signoff --only mutants               FAIL, 21 of 30 caught (26 needed), 13 of 20
+                                                          in control (14 needed), 929 s
+   ====  ==========  ===================================  ==============================================
