@@ -4,7 +4,7 @@
    ===========================================================================
 
 ====================================
-Runs 05 and 06: Tops at Placement
+Runs 05 to 07: Tops at Placement
 ====================================
 
 Both tops were placed with the slice abstract of run 04 (LEF and one
@@ -27,9 +27,21 @@ Earlier, before this run, the out_start port register also fed the block
 counter and was pulled away from its east pin in Rev B; the counter now
 counts the north-band start flag instead.
 
-The next fix is to keep the counters together near the north band, where
-their event inputs arrive, by a placement region, and to rerun Rev B. Rev
-B stays open at placement until then.
+Run 07 tried to keep the counter registers together by a placement
+region over the whole north band, where their events arrive. It made both
+tops far worse, because the 192 registers spread along the 600 um band
+while their carry and snapshot logic stayed in the south:
+
+::
+
+   fecd        worst slack max -1230.7   tns max -125135.0
+   fecd_revb   worst slack max  -991.3   tns max  -31690.4
+   Startpoint: u_control.carry[3]$_SDFF_PP0_
+   Endpoint: u_control.count_low[31]$_SDFF_PP0_   (six wire buffers on the carry)
+
+The region was removed again, so the flow is that of runs 05 and 06. The
+next attempt is in the RTL: shorter carry segments in the counters, whose
+bits then need not sit together. Rev B stays open at placement until then.
 
 .. table:: Tops at placement
 
@@ -38,4 +50,5 @@ B stays open at placement until then.
    ==========  ==========  ========  ========  ======  ===========
    fecd        674 x 414   +10.4     0         -5.0    69%
    fecd_revb   674 x 402   -92.4     -340      -4.7    72%
+   fecd (07)   674 x 414   -1230.7   -125,135  -4.1    70%
    ==========  ==========  ========  ========  ======  ===========

@@ -26,12 +26,14 @@ utilization counts cells, taps and macros over the core.
    04    e35eb01     fecd_slice  placement  -14.8     -27.5       +3.8      1.06        -      8,264        42.9%
    05    e35eb01     fecd        placement  +10.4     0           -5.0      not read    -      (note 3)     69%
    06    e35eb01     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     72%
+   07    4ffef0b     fecd        placement  -1230.7   -125,135    -4.1      not read    -      (note 3)     70%
+   07    4ffef0b     fecd_revb   placement  -991.3    -31,690     +2.1      not read    -      (note 3)     72%
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
 DECODERS = 4 and the first decode window. Note 2: design area 18,181 um2
-with the macros. Note 3: the tops ran with the slice abstract of run 04
-and the output-stage change of run 06's record; their design area with
+with the macros. Note 3: the tops ran with the slice abstract of run 04,
+with the block counter fed from the north band; their design area with
 macros and slices is 184,171 um2 (fecd) and 184,250 um2 (fecd_revb). Hold
 at placement is before any hold repair and with ideal clocks.
 

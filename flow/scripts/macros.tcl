@@ -119,18 +119,4 @@ if {[is_top_level]} {
   add_region output_register \
     [list [expr {$core_right - $::env(EAST_BAND_WIDTH)}] $sram_bottom $core_right $slice_top] \
     [output_registers out_*]
-
-  # The core counters take their events from the north band. Left free in
-  # the shorter Rev B die, one counter's carry terms spread across the south
-  # band and missed by 92 ps.
-  set counters {}
-  foreach inst [$block getInsts] {
-    if {[string match *u_control.count_* [$inst getName]] && [is_register [$inst getMaster]]} {
-      lappend counters $inst
-    }
-  }
-  add_region counters \
-    [list [expr {$core_left + $::env(WEST_STRIP_WIDTH)}] $slice_top \
-      [expr {$core_right - $::env(EAST_BAND_WIDTH)}] [um [$core yMax]]] \
-    $counters
 }

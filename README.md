@@ -55,8 +55,9 @@ Closed in this state of the repository:
 
 Open:
 - Mutant score below the bar (listed in signoff/pending).
-- Rev B placed timing (-92.4 ps, run 06); the counters now have a region in
-  the north band, not yet judged.
+- Rev B placed timing (-92.4 ps, run 06, on the core counters' carry); a
+  placement region for the counters made it worse (run 07) and was
+  removed, and shorter carry segments in the RTL are next.
 - Clock trees, routing, antenna repair, fill, GDS, hand-off views and the
   whole `signoff` run at each level; coverage in CI; the project's own
   checks (flat timing, scan shift simulation, four-state simulation,
