@@ -57,7 +57,9 @@ it. The same holds for wb_clk_i.
 
 st_corrected and st_uncorrected are meaningful only in the cycle of
 st_valid, and hold their value until the next pulse. out_start is asserted
-only together with out_valid. Scan chains 0 to 15 are
+only together with out_valid. Outside a core reset, out_data changes only
+in a cycle with out_valid, and st_corrected and st_uncorrected only with
+st_valid. Scan chains 0 to 15 are
 the slices' chains, slice l chain k on bit 4l+k, and chains 16 to 19 are the
 top's own.
 

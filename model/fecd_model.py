@@ -94,6 +94,8 @@ class Block:
         self.rel = np.zeros((ROWS, ROWS), dtype=np.uint8)
         self.loaded = False
         self.queue = []
+        self.slots = []
+        self.pushes = 0
         self.write_due = False
         self.origin = 0
 
@@ -118,7 +120,8 @@ class Stats:
     FIELDS = ("queue_max", "cancelled", "collisions", "cancel_collisions",
               "held", "step63_grants", "drain_flips", "drain_duplicates",
               "double_steps", "tied_minima", "granted", "uncorrected",
-              "restarts", "blocks")
+              "restarts", "blocks", "oldest_skips", "p0_doubles",
+              "multiple_pushes")
 
     def __init__(self):
         for name in self.FIELDS:
@@ -146,6 +149,9 @@ class Slice:
         self.enable = enable
         self.trace = trace
         self.stats = Stats()
+        self.oldest_blocks = []
+        self.drain_entries = set()
+        self.full_blocks = set()
         self.started = False
         self.step_count = 0
         self._clear()
@@ -219,8 +225,11 @@ class Slice:
             if valid:
                 data = self.blocks[block].hard[row].copy()
                 seen = set()
-                for flip_row, flip_column in self.blocks[block].queue:
+                queue = self.blocks[block].queue
+                for (flip_row, flip_column), slot in zip(
+                        queue, self.blocks[block].slots):
                     if flip_row == row:
+                        self.drain_entries.add((slot, flip_column))
                         data[flip_column] ^= 1
                         self.stats.drain_flips += 1
                         if flip_column in seen:
@@ -261,8 +270,11 @@ class Slice:
             if not block.queue:
                 continue
             if role == 3 and w == ROWS - 1:
+                self.stats.oldest_skips += 1
+                self.oldest_blocks.append(t - 1 - role)
                 continue
             flip_row, flip_column = block.queue.pop(0)
+            block.slots.pop(0)
             block.hard[flip_row, flip_column] ^= 1
             block.write_due = True
 
@@ -288,6 +300,9 @@ class Slice:
         for bit in grants:
             block, row, column = bit
             self.blocks[block].queue.append((row, column))
+            self.blocks[block].slots.append(
+                self.blocks[block].pushes % self.depth)
+            self.blocks[block].pushes += 1
             for pair, codeword, position in codewords_of(bit):
                 if pair in self.window:
                     entry = self.window[pair][codeword]
@@ -383,6 +398,8 @@ class Slice:
                 admitted.append(decode)
             else:
                 held.append(decode)
+                self.full_blocks.update(b for b, n in need.items()
+                                        if free.get(b, 0) < n)
 
         grants = []
         for decode in admitted:
@@ -409,6 +426,12 @@ class Slice:
         self.stats.cancelled += len(cancelled)
         self.stats.held += len(held)
         self.stats.double_steps += sum(1 for d in admitted if d.double)
+        self.stats.p0_doubles += sum(1 for d in admitted
+                                     if d.double and d.role == 0)
+        pushes = {}
+        for bit in grants:
+            pushes[bit[0]] = pushes.get(bit[0], 0) + 1
+        self.stats.multiple_pushes += sum(1 for n in pushes.values() if n > 1)
         if w == 0:
             self.stats.step63_grants += len(grants)
 
@@ -515,6 +538,10 @@ class Result:
         self.produced_by = []
         self.counters = [0] * 6
         self.stats = Stats()
+        self.lane_stats = []
+        self.oldest_blocks = []
+        self.drain_entries = []
+        self.full_blocks = []
         self.traces = []
 
 
@@ -561,6 +588,10 @@ def run(words, decoders=DECODERS, depth=FLIP_QUEUE_DEPTH,
 
     for lane in range(LANES):
         result.stats.add(slices[lane].stats)
+        result.lane_stats.append(slices[lane].stats)
+        result.oldest_blocks.append(slices[lane].oldest_blocks)
+        result.drain_entries.append(slices[lane].drain_entries)
+        result.full_blocks.append(slices[lane].full_blocks)
     result.stats.blocks = counters[5]
     result.counters = [c & 0xFFFFFFFF for c in counters]
     return result

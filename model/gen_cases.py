@@ -493,6 +493,133 @@ def check_directed(case, result):
 
 
 # -----------------------------------------------------------------------------
+# Stress stream
+# -----------------------------------------------------------------------------
+
+# Errors that only P0 can correct, in the oldest window block late in the
+# period. E(c) = B(j)[row][c] pairs with F(c) = B(j+1)[c][c+1] in (j, c),
+# which fails in P2 and P1 since no entry is armed on a clean stream.
+# (j+1, c+1) = {F(c)} clears F(c) in P2 just after the P1 read of (j, c),
+# so (j, c) = {E(c)} in P0. Two E per row keep (j-1, row) failing until
+# its pair leaves. Odd columns leave the F columns of the next block free,
+# and the read at step 61 queues E(61) as step 63 begins with no write due,
+# where no row update may start, so it is applied on the drain. Every
+# column from 28 fills the queue of the oldest block before the drain.
+ODD_COLUMNS = list(range(39, 63, 2))
+
+
+def late_errors(hard, block, columns):
+    """Late P0 corrections into block; hard holds a lane's rows."""
+    base = ROWS * block
+    half = len(columns) // 2
+    for k, column in enumerate(columns):
+        hard[base + k % half, column] ^= 1
+        hard[base + ROWS + column, column + 1] ^= 1
+
+
+# A read of step 63 in P0 that meets the full queue of its block, now
+# draining, at step 0. E(62) and E(63) share row 20 of B(j). F(63) =
+# B(j+1)[63][20] leaves (j+1, 20) with Z = B(j+1)[25][20] until P1 clears
+# Z from (j, 25) = {Z, W}, once P2 has cleared W = B(j+1)[25][10] with
+# (j+1, 10). (j+1, 20) then clears F(63) in P1, one period after (j, 63)
+# was read in P1.
+def last_step_errors(hard, block):
+    base = ROWS * block
+    for column in (62, 63):
+        hard[base + 20, column] ^= 1
+    for row, column in ((62, 63), (63, 20), (25, 20), (25, 10)):
+        hard[base + ROWS + row, column] ^= 1
+
+
+# A P2 entry disarmed by its own double step that reads an even syndrome
+# again in P1. (0, 48) = {i, e, a, b} in row 48 of B(1), with i at column
+# 6 and reliability 0, takes the double step on i and k = B(1)[48][54] in
+# P2. P2 then clears a and b (columns 8 and 12) in the next period before
+# the P1 read of (0, 48) = {e, k}, and e and k (columns 50 and 54) after it.
+DISARMED_COLUMNS = (6, 50, 8, 12)
+
+
+def disarmed_errors(hard, rel):
+    row = ROWS + 48
+    for column in DISARMED_COLUMNS:
+        hard[row, column] ^= 1
+    rel[row, DISARMED_COLUMNS[0]] = 0
+
+
+def build_stress(rng):
+    """Late P0 corrections in the first blocks, then high noise."""
+    words = ROWS * STRESS_PERIODS + model.DEINT_DELAY + 1
+    stream = Stream(words)
+    blocks = STRESS_PERIODS + 2
+    for n in range(0, words, ROWS):
+        stream.start[n] = 1
+    sigma = sigma_for(STRESS_BER)
+    burst = sigma_for(STRESS_BURST_BER)
+    for lane in range(LANES):
+        rows = encode_stream(blocks, rng)
+        hard = rows.copy()
+        rel = np.full(rows.shape, 7, dtype=np.uint8)
+        for block in STRESS_ODD_BLOCKS:
+            late_errors(hard, block, ODD_COLUMNS)
+        disarmed_errors(hard, rel)
+        late_errors(hard, STRESS_FULL_BLOCK,
+                    list(range(STRESS_FULL_FIRST, 62)))
+        last_step_errors(hard, STRESS_FULL_BLOCK)
+        first = ROWS * STRESS_NOISE_BLOCK
+        noise = np.full(len(rows), sigma)
+        start = first + ROWS * (2 + lane % 2) + 16 * lane
+        noise[start:start + STRESS_BURST_ROWS] = burst
+        y = 1.0 - 2.0 * rows[first:] + noise[first:, None] * \
+            rng.standard_normal(rows[first:].shape)
+        hard[first:] = (y < 0).astype(np.uint8)
+        rel[first:] = np.minimum(
+            7, np.floor(np.abs(y) / RELIABILITY_STEP)).astype(np.uint8)
+        stream.place(lane, rows, 0, hard, rel)
+    return stream
+
+
+def check_stress(result):
+    """Rare rules of the stress case, per lane; returns lines, failures."""
+    lines = []
+    failures = []
+    names = (("p0_doubles", "P0 double steps"),
+             ("multiple_pushes", "grants into one queue at once"),
+             ("held", "held decodes"),
+             ("cancelled", "cancelled decodes"),
+             ("oldest_skips", "oldest block at step 63 with a queue"),
+             ("drain_flips", "flips applied on the drain"))
+    for lane, stats in enumerate(result.lane_stats):
+        values = stats.as_dict()
+        blocks = sorted({b % 6 for b in result.oldest_blocks[lane]})
+        last = [record["period"] for record in result.traces[lane]
+                if record["word"] == 0 and DECODERS - 1 in record["held"]]
+        lines.append("lane %d    %s, queue max %d, step-63 rule in SRAMs %s,"
+                     " P0 reads of step 63 held at the drain queue in"
+                     " periods %s"
+                     % (lane, ", ".join("%s %d" % (text, values[key])
+                                        for key, text in names),
+                        stats.queue_max, blocks, last))
+        if not last:
+            failures.append("lane %d P0 read of step 63 held" % lane)
+        reads = [(read[3], read[4]) for read in reads_of(result.traces[lane],
+                                                         0, 48)]
+        lines.append("lane %d    (0,48) read in P2 and P1 with syndrome and"
+                     " flips %s" % (lane, reads[:2]))
+        if len(reads) < 2 or reads[0][1] is None or len(reads[0][1]) != 2 \
+                or reads[1][0] == 0 or model.odd(reads[1][0]) \
+                or reads[1][1] is not None:
+            failures.append("lane %d disarmed entry" % lane)
+        for key, text in names:
+            if values[key] == 0:
+                failures.append("lane %d %s" % (lane, text))
+        if stats.queue_max < model.FLIP_QUEUE_DEPTH:
+            failures.append("lane %d full queue" % lane)
+        if len(blocks) < 6:
+            failures.append("lane %d step-63 rule in every SRAM" % lane)
+    return lines, failures
+
+
+# -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
 
@@ -503,6 +630,14 @@ WORKLOAD_SEED = 1001
 WORKLOAD_WORDS = 64 * 24 + 99
 MODERATE_BER = 1.0e-3
 LEVELS_BER = 4.0e-3
+STRESS_BER = 1.2e-2
+STRESS_BURST_BER = 3.0e-2
+STRESS_BURST_ROWS = 24
+STRESS_PERIODS = 24
+STRESS_ODD_BLOCKS = range(1, 7)
+STRESS_FULL_BLOCK = 9
+STRESS_FULL_FIRST = 28
+STRESS_NOISE_BLOCK = 12
 
 
 def residual(stream, result, first):
@@ -646,12 +781,35 @@ def case_levels():
         raise SystemExit("level 0 and level 3 give the same output")
 
 
+def case_stress():
+    rng = np.random.default_rng(1006)
+    stream = build_stress(rng)
+
+    def check(outcomes):
+        lines, failures = check_stress(outcomes["0"])
+        for line in lines:
+            print("  " + line)
+        if failures:
+            raise SystemExit("stress rules not reached: %s"
+                             % ", ".join(failures))
+        return lines
+
+    write_case("stress", stream, [("0", 0, {})],
+               "late P0 corrections in blocks %d to %d and %d, then pre-FEC"
+               " BER %.1e from block %d with a burst of %d rows at %.1e per"
+               " lane" % (STRESS_ODD_BLOCKS[0], STRESS_ODD_BLOCKS[-1],
+                          STRESS_FULL_BLOCK, STRESS_BER, STRESS_NOISE_BLOCK,
+                          STRESS_BURST_ROWS, STRESS_BURST_BER),
+               check)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "directed": case_directed,
     "reset": case_reset,
     "misplaced": case_misplaced,
     "levels": case_levels,
+    "stress": case_stress,
 }
 
 
@@ -667,10 +825,10 @@ if __name__ == "__main__":
     skipped = []
     for name in args.cases:
         # the directed errors are placed for the steps of three decoders
-        if name == "directed" and DECODERS != 3:
+        if name in ("directed", "stress") and DECODERS != 3:
             skipped.append(name)
             continue
         CASE_BUILDERS[name]()
     if skipped:
-        raise SystemExit("directed not written: its patterns are laid out"
-                         " for DECODERS 3")
+        raise SystemExit("%s not written: their patterns are laid out"
+                         " for DECODERS 3" % " and ".join(skipped))

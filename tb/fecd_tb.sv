@@ -22,6 +22,10 @@ module fecd_tb;
   localparam int LATENCY_BOUND = 490;
   localparam int SYNC_MARGIN   = 16;
 
+  // A slice that counted rows before its first row_start would be at step 0
+  // when it arrives after this many leading words, and would not restart
+  localparam int LEAD_WORDS    = 30;
+
   localparam logic [7:0] ADDR_ID       = 8'h00;
   localparam logic [7:0] ADDR_PARAMS   = 8'h01;
   localparam logic [7:0] ADDR_CONTROL  = 8'h02;
@@ -261,6 +265,7 @@ module fecd_tb;
   int   pattern_phase    = 0;
   int   feed_next        = 0;
   int   feed_end         = 0;
+  int   lead_left        = 0;
   int   presented_index  = -1;
 
   logic [27:0] pattern_history = '0;
@@ -326,6 +331,12 @@ module fecd_tb;
       in_start        <= (filler_starts || !rst_n) && driver_random[5];
       in_data         <= random_word();
       presented_index <= -1;
+    end else if (slot && lead_left > 0 && feed_next < feed_end) begin
+      in_valid        <= 1'b1;
+      in_start        <= 1'b0;
+      in_data         <= random_word();
+      presented_index <= -1;
+      lead_left        = lead_left - 1;
     end else if (slot && feed_next < feed_end) begin
       in_valid        <= 1'b1;
       in_start        <= in_words[feed_next][1024];
@@ -575,9 +586,30 @@ module fecd_tb;
     end
   endtask
 
+  // Held outputs: out_data changes only with out_valid, and the status
+  // counts only with st_valid. The data registers empty through the first
+  // cycles of a core reset, so the first sample after one is not compared.
+  logic [255:0] held_data;
+  logic [12:0]  held_status;
+  logic         held_armed = 1'b0;
+  logic [63:0]  valid_history = '0;
+
+  task automatic check_holds();
+    if (!held_armed) begin
+      return;
+    end
+    if (out_valid === 1'b0 && out_data !== held_data) begin
+      fail("out_data changes without out_valid");
+    end
+    if (st_valid === 1'b0 && {st_uncorrected, st_corrected} !== held_status) begin
+      fail("st_corrected or st_uncorrected changes without st_valid");
+    end
+  endtask
+
   // Every port is sampled in the middle of the cycle, where the values do
   // not depend on the order of processes at a clock edge
   always @(negedge clk) begin
+    valid_history[cycle % 64] = in_valid;
     if (presented_index >= 0 && in_valid) begin
       in_cycle[presented_index] = cycle;
       if (presented_index > last_fed) begin
@@ -596,7 +628,11 @@ module fecd_tb;
         fail("st_valid is unknown");
       end
       check_sync();
+      check_holds();
     end
+    held_data   = out_data;
+    held_status = {st_uncorrected, st_corrected};
+    held_armed  = rst_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -759,12 +795,17 @@ module fecd_tb;
   endtask
 
   // Core reset of the minimum length, asserted between clock edges; with word
-  // set, an input word with in_start is offered in the first cycle after it
+  // set, an input word with in_start is offered in the first cycle after it.
+  // The control outputs must be low after the first rising edge.
   task automatic core_reset(input logic word);
     @(negedge clk);
     rst_n = 1'b0;
     @(posedge clk);
     @(negedge clk);
+    if ({out_valid, out_start, st_valid, st_sync} !== 4'b0000) begin
+      fail($sformatf("out_valid %b, out_start %b, st_valid %b, st_sync %b after the first edge of rst_n",
+                     out_valid, out_start, st_valid, st_sync));
+    end
     segment_clear();
     @(posedge clk);
     @(posedge clk);
@@ -890,10 +931,12 @@ module fecd_tb;
     $display("FIGURE throughput_gbps %0.2f", gbps);
   endtask
 
-  task automatic run_model_case(input string case_name, input int pattern, input logic check_rule);
+  task automatic run_model_case(input string case_name, input int pattern, input logic check_rule,
+                                input int lead = 0);
     power_on(6);
     load_input(case_name);
     junk_in_idle = (pattern != PATTERN_NINE);
+    lead_left    = lead;
     run_pass(case_name, "0", 0, pattern, check_rule, case_name);
     $display("note: largest latency %0d cycles", latency_max);
     if (test_name == "workload") begin
@@ -1072,8 +1115,14 @@ module fecd_tb;
   // Called once the last word before the reset is on offer. Filler words keep
   // the input pattern through the reset and the reload, and the file resumes
   // at resume_word once the longest reload time has passed.
+  // The reset falls in a cycle before an output word is due, which the input
+  // pattern gives fixed_cycles ahead.
   task automatic core_reset_in_traffic(input int resume_word, input string suffix);
     filler_mode = 1'b1;
+    do begin
+      @(negedge clk);
+      #(clk_period_ns / 4.0);
+    end while (valid_history[(cycle + 2 - fixed_cycles) % 64] !== 1'b1);
     core_reset(1'b1);
     load_expect("reset", suffix);
     #(8.0 * wb_period_ns + 8.0 * clk_period_ns);
@@ -1590,7 +1639,7 @@ module fecd_tb;
         run_model_case("workload", PATTERN_LINE, 1'b1);
       end
       "gaps": begin
-        run_model_case("workload", PATTERN_CLUSTERED, 1'b0);
+        run_model_case("stress", PATTERN_CLUSTERED, 1'b0, LEAD_WORDS);
       end
       "directed": begin
         run_model_case("directed", PATTERN_NINE, 1'b1);

@@ -1,0 +1,25 @@
+# ==============================================================================
+# layout_picture.tcl: placed layout of one level as PNG
+# ==============================================================================
+
+read_db $::env(PICTURE_ODB)
+
+# The viewer leaves out cells that are only a pixel or so high, so the
+# standard cells are drawn as highlights to show on a whole top.
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ne "BLOCK" && $type ne "CORE_WELLTAP"} {
+      gui::highlight_inst [$inst getName] 2
+    }
+  }
+
+  gui::fit
+  save_image -width 800 $::env(PICTURE_PNG)
+} false
