@@ -241,6 +241,40 @@ foreach inst [concat $srams $slices] {
 }
 verdict [expr {[llength $unplaced_macros] == 0}] macros_fixed "not fixed: [lrange $unplaced_macros 0 5]"
 
+# Macros inside the core, on the grid, apart
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set illegal {}
+set macro_boxes {}
+foreach inst [concat $srams $slices] {
+  set box [box_um [$inst getBBox]]
+  lassign [$inst getLocation] x y
+  if {![covers $core $box] || $x % $grid != 0 || $y % $grid != 0} {
+    lappend illegal [$inst getName]
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[overlaps $box $other_box]} {
+      lappend illegal "[$inst getName]/$other"
+    }
+  }
+  lappend macro_boxes [$inst getName] $box
+}
+verdict [expr {[llength $illegal] == 0}] macros_legal "outside the core, off grid or overlapping: [lrange $illegal 0 5]"
+
+# Supply pins of every instance on a supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $unconnected] == 0}] supply_connected "[llength $unconnected] unconnected: [lrange $unconnected 0 3]"
+
 set facing {}
 foreach inst $srams {
   set box [box_um [$inst getBBox]]

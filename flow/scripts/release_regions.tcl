@@ -1,5 +1,5 @@
 # ==============================================================================
-# release_regions.tcl: drop placement regions before legalization
+# release_regions.tcl: regions dropped, supplies joined before legalization
 # ==============================================================================
 
 # The input register region only steers global placement. Legalization
@@ -12,3 +12,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Supplies of the buffers that placement repair added
+global_connect
