@@ -49,4 +49,18 @@ The testbench and mutant runs are recorded in the same way.
    B2    a2b25a3     signoff --only lock,design,bench     PASS, 16 of 16 items
    M1    a2b25a3     signoff --only mutants               FAIL, 21 of 30 caught (26 needed), 13 of 20
                                                           in control (14 needed), 929 s
+   B3    21e47d8     signoff --only lock,design,bench     PASS, 16 of 16 items (CI rehearsal on a
+                                                          clean clone)
+   M2    21e47d8     signoff --only mutants               PASS, 28 of 30 and 19 of 20 caught, 476 s
    ====  ==========  ===================================  ==============================================
+
+Run M1 left survivors that needed more decoding activity than the
+near-threshold workload gives. A stress case beyond the threshold, which
+the generator checks for the rare rules in every lane, went into the
+clustered-gap run, and the bench gained checks on the reset edge and on
+outputs that change only when valid. The survivors of M2 are a
+reliability bit of a block SRAM's write data, which nothing reads back, a
+drain comparator for a queue entry and column that no input reaches, and
+one queue write enable that needs a rare mix of pushes. Mutants whose only
+effect is on the event and valid flags of slices 1 to 3 cannot be seen at
+the ports, because the top takes those flags from slice 0.

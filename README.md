@@ -29,8 +29,8 @@ they name.
 | Core clock at SS, fecd_revb | 1.0 ns | -92.4 ps at placement (core counters, open) | 06, e35eb01 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs pass | bench B2, a2b25a3 |
-| Mutants caught | 26 of 30, 14 of 20 control | 21 of 30, 13 of 20 (open) | M1, a2b25a3 |
+| Testbench | every run passes | 12 of 12 runs pass | bench B3, 21e47d8 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | M2, 21e47d8 |
 | Slice cells | planned 56,000 (1.5x allowed) | 62,576 at synthesis | 04, e35eb01 |
 | Top's own cells | planned 32,000 | about 7,300 (Yosys, slice as a black box) | first synthesis |
 | SLVT share | <= 28% | 27.6% of slice cells at synthesis | 04, e35eb01 |
@@ -53,11 +53,15 @@ Closed in this state of the repository:
   (flow/, constraints/), `signoff run --early` passing on all three levels,
   and the floorplan check (scripts/check_floorplan.tcl).
 
+- Mutants above both bars after a stress case beyond the threshold was
+  added (28 of 30 and 19 of 20; the survivors are listed in the run table).
+- Integration notes (doc/integration.rst).
+
 Open:
-- Mutant score below the bar (listed in signoff/pending).
-- Rev B placed timing (-92.4 ps, run 06, on the core counters' carry); a
-  placement region for the counters made it worse (run 07) and was
-  removed, and shorter carry segments in the RTL are next.
+- Placed timing: Rev B at -92.4 ps (run 06, the core counters' carry; a
+  placement region for the counters made it worse, run 07, and was
+  removed) and the slice at -14.8 ps (run 04). Both are listed in
+  signoff/pending.
 - Clock trees, routing, antenna repair, fill, GDS, hand-off views and the
   whole `signoff` run at each level; coverage in CI; the project's own
   checks (flat timing, scan shift simulation, four-state simulation,
@@ -82,8 +86,8 @@ It runs the model's self-checks and `signoff run signoff/fecd.toml --only
 lock,design,bench,mutants`. CI (.ci/run) also places the slice
 (`make fecd_slice-place`), holds it to the floorplan and scan targets
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
-(`make early`). CI takes about 35 minutes, over its aim of 20, mostly the
-mutants (15 minutes) and the slice's placement (12 minutes).
+(`make early`). CI takes about 30 minutes, over its aim of 20, mostly the
+mutants (8 minutes) and the slice's placement (13 minutes).
 
 Other targets: `make place` (every level through placement, in
 build/flow), `make report-LEVEL` (placed timing), `make pictures`, and
