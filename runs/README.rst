@@ -28,6 +28,8 @@ utilization counts cells, taps and macros over the core.
    06    e35eb01     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     72%
    07    4ffef0b     fecd        placement  -1230.7   -125,135    -4.1      not read    -      (note 3)     70%
    07    4ffef0b     fecd_revb   placement  -991.3    -31,690     +2.1      not read    -      (note 3)     72%
+   08    21e47d8     fecd        placement  +10.4     0           -5.0      not read    -      (note 3)     69.4%
+   08    21e47d8     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     71.6%
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with

@@ -35,8 +35,8 @@ they name.
 | Top's own cells | planned 32,000 | about 7,300 (Yosys, slice as a black box) | first synthesis |
 | SLVT share | <= 28% | 27.6% of slice cells at synthesis | 04, e35eb01 |
 | Slice utilization | 48% on the final layout | 42.9% at placement, core 143.2 x 286.7 um | 04, e35eb01 |
-| Channels between slices | <= 15 um base, <= 10 um Rev B | 10 um both (floorplan check) | 05, 06 |
-| Rev B pins | west, east, south at base coordinates | equal; north pins 12 um lower in order (floorplan check) | 06 |
+| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.96 um in both (floorplan check) | 08, 21e47d8 |
+| Rev B pins | west, east, south at base coordinates | equal; north pins 12 um lower in order (floorplan check) | 08, 21e47d8 |
 | Static IR drop | 1.5% per level | not yet run | - |
 | Hold at FF | >= 0 | not yet repaired (no clock tree) | - |
 
