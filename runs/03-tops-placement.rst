@@ -3,8 +3,8 @@
    03-tops-placement.rst : both tops at placement
    ===========================================================================
 
-====================================
-Runs 05 to 07: Tops at Placement
+=====================================
+Runs 05 to 09: Tops at Placement
 ====================================
 
 Both tops were placed with the slice abstract of run 04 (LEF and one
@@ -39,9 +39,21 @@ while their carry and snapshot logic stayed in the south:
    Startpoint: u_control.carry[3]$_SDFF_PP0_
    Endpoint: u_control.count_low[31]$_SDFF_PP0_   (six wire buffers on the carry)
 
-The region was removed again, so the flow is that of runs 05 and 06. The
-next attempt is in the RTL: shorter carry segments in the counters, whose
-bits then need not sit together. Rev B stays open at placement until then.
+The region was removed again, so the flow is that of runs 05 and 06, which
+run 08 repeated exactly. Run 09 tried a small region (120 x 40 um) for all
+registers of the core control unit in the centre of the south band, beside
+the register file that reads their snapshot. The counter paths met, but the
+region displaced the lane bus that runs along the south band:
+
+::
+
+   Endpoint: u_fecd.g_lane[3].u_deint.lane_data[119]$_DFF_P_/D
+   worst slack max -103.6   tns max -474.8
+
+That change was not kept either. The next attempt is in the RTL: shorter
+carry segments in the counters, so that their bits need not sit together,
+and it also has timing repair after the clock tree to draw on. Rev B stays
+open at placement until then.
 
 .. table:: Tops at placement
 

@@ -30,6 +30,7 @@ utilization counts cells, taps and macros over the core.
    07    4ffef0b     fecd_revb   placement  -991.3    -31,690     +2.1      not read    -      (note 3)     72%
    08    21e47d8     fecd        placement  +10.4     0           -5.0      not read    -      (note 3)     69.4%
    08    21e47d8     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     71.6%
+   09    (note 4)    fecd_revb   placement  -103.6    -474.8      -9.5      not read    -      (note 3)     72%
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
