@@ -3,9 +3,9 @@
    03-tops-placement.rst : both tops at placement
    ===========================================================================
 
-=====================================
+==================================
 Runs 05 to 09: Tops at Placement
-====================================
+==================================
 
 Both tops were placed with the slice abstract of run 04 (LEF and one
 Liberty view per corner, each written in its own session). The base top
