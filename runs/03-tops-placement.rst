@@ -50,10 +50,13 @@ region displaced the lane bus that runs along the south band:
    Endpoint: u_fecd.g_lane[3].u_deint.lane_data[119]$_DFF_P_/D
    worst slack max -103.6   tns max -474.8
 
-That change was not kept either. The next attempt is in the RTL: shorter
-carry segments in the counters, so that their bits need not sit together,
-and it also has timing repair after the clock tree to draw on. Rev B stays
-open at placement until then.
+That change was not kept either. Run 10 split each counter into 12-, 10-
+and 10-bit parts with registered carries. The bench passed, but the base
+top then missed by 341 ps on a new path, from a carry flop through the wait
+for settled carries into the clear of all 192 counter flops, and Rev B's
+global placement diverged (GPL-0307). It was not kept. A counter change has
+to register the settled flag as well, and the clock tree stage adds timing
+repair, which placement does not have. Rev B stays open at placement.
 
 .. table:: Tops at placement
 

@@ -31,6 +31,8 @@ utilization counts cells, taps and macros over the core.
    08    21e47d8     fecd        placement  +10.4     0           -5.0      not read    -      (note 3)     69.4%
    08    21e47d8     fecd_revb   placement  -92.4     -340        -4.7      not read    -      (note 3)     71.6%
    09    (note 4)    fecd_revb   placement  -103.6    -474.8      -9.5      not read    -      (note 3)     72%
+   10    (note 5)    fecd        placement  -341.2    -10,470     -5.8      not read    -      (note 3)     -
+   10    (note 5)    fecd_revb   global     diverged  -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
