@@ -86,7 +86,7 @@ It runs the model's self-checks and `signoff run signoff/fecd.toml --only
 lock,design,bench,mutants`. CI (.ci/run) also places the slice
 (`make fecd_slice-place`), holds it to the floorplan and scan targets
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
-(`make early`). CI takes about 30 minutes, over its aim of 20, mostly the
+(`make early`). CI takes about 25 minutes, over its aim of 20, mostly the
 mutants (8 minutes) and the slice's placement (13 minutes).
 
 Other targets: `make place` (every level through placement, in
