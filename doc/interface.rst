@@ -166,7 +166,7 @@ Bits not listed read 0.
    COMMAND     1        clear: set the core's counters to 0
    COMMAND     2        snapshot: copy the core's counters to CNT_*
    APPLIED     2:0, 8   the settings in the core, or on their way to it
-   STATUS      0        busy: a command is pending or in transfer
+   STATUS      0        busy: a command, reset or reload is in progress
    STATUS      1        sync: st_sync, synchronized
    STATUS      2        waiting: the core waits for its settings after rst_n
    ==========  =======  =========================================================
@@ -257,7 +257,8 @@ its settings arrive with the reload after the release. Its snapshot or
 clear is lost, the CNT_* registers keep their values, and STATUS.busy
 clears once the acknowledge returns. No transfer is issued while the core
 is in reset, so a command written then stays pending and leaves after the
-release. STATUS.busy is also set during the reload.
+release. STATUS.busy is set while the core is in reset and stays set
+until the reload's acknowledge has returned.
 
 5.2 Register reset alone
 ------------------------
@@ -269,7 +270,8 @@ request made in the cycle before wb_rst_i rises is still acknowledged in
 the first reset cycle, and its write takes effect. It returns CONTROL, the pending command bits and
 the CNT_* registers to their reset values. It does not change the
 settings in the core, APPLIED, a transfer in progress, the counters in the
-core or the decoded output.
+core or the decoded output. STATUS.busy reads 1 during wb_rst_i and for one
+wb_clk_i cycle after it.
 
 5.3 Both resets
 ---------------

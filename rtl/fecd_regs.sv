@@ -122,8 +122,13 @@ module fecd_regs #(
   assign idle = acknowledge_sync == request;
   assign settled = idle & idle_before;
 
+  // Held low through either reset, so that busy is known from the first
+  // register cycle although the acknowledge is not
   always_ff @(posedge wb_clk_i) begin
-    idle_before <= idle;
+    if (wb_rst_i || !core_running_sync)
+      idle_before <= 1'b0;
+    else
+      idle_before <= idle;
   end
 
   assign issue = settled & core_running_sync & !wb_rst_i
@@ -168,7 +173,8 @@ module fecd_regs #(
     end
   end
 
-  assign busy = pending_apply | pending_clear | pending_snapshot | !settled | transfer_snapshot;
+  assign busy = pending_apply | pending_clear | pending_snapshot | !settled | transfer_snapshot
+              | waiting_sync;
 
   // ---------------------------------------------------------------------------
   // Counter snapshot

@@ -1585,8 +1585,8 @@ module fecd_tb;
     @(negedge clk);
     segment_clear();
     reg_read(ADDR_STATUS, value);
-    if (value !== 32'h4) begin
-      fail($sformatf("STATUS reads %h during a core reset, expected waiting alone", value));
+    if (value !== 32'h5) begin
+      fail($sformatf("STATUS reads %h during a core reset, expected waiting and busy", value));
     end
     @(negedge clk);
     rst_n = 1'b1;

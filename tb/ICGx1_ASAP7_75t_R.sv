@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_R.sv: clock gate cell model for simulation
+// =============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
