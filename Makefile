@@ -25,44 +25,59 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 all: place
 
 # ------------------------------------------------------------------------------
-# Slice
+# Stages of each level
 # ------------------------------------------------------------------------------
 
-.PHONY: fecd_slice-synth fecd_slice-floorplan fecd_slice-place fecd_slice-abstract
-fecd_slice-synth:
-	$(call orfs,fecd_slice) synth
-
-fecd_slice-floorplan:
-	$(call orfs,fecd_slice) floorplan
-
-fecd_slice-place:
-	$(call orfs,fecd_slice) place
-
-# Each corner's view is written in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output.
-fecd_slice-abstract: fecd_slice-place
-	$(MAKE) $(call results,fecd_slice)/fecd_slice.lef
-
-$(call results,fecd_slice)/fecd_slice.lef: $(call results,fecd_slice)/3_place.odb
-	$(foreach corner,slow typ fast,$(call orfs,fecd_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
-
-# ------------------------------------------------------------------------------
-# Tops
-# ------------------------------------------------------------------------------
-
-define top_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+# The tops take the slice by its routed views, so every top stage from the
+# floorplan on waits for them. Each corner's Liberty view is written in a
+# session of its own, because with several corners loaded the fast view takes
+# the slow clock-to-output.
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)-views
 $(1)-synth:
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
-$(1)-floorplan: fecd_slice-abstract
+$(1)-floorplan: $(2)
 	$$(call orfs,$(1)) floorplan
 
-$(1)-place: fecd_slice-abstract
+$(1)-place: $(2)
 	$$(call orfs,$(1)) place
+
+$(1)-cts: $(2)
+	$$(call orfs,$(1)) cts
+
+$(1)-grt: $(2)
+	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+
+$(1)-route: $(2)
+	$$(call orfs,$(1)) route
+
+$(1)-finish: $(2)
+	$$(call orfs,$(1)) finish
+
+$(1)-views: $(1)-finish
+	$$(MAKE) $(call results,$(1))/$(1).lef
+
+$(call results,$(1))/$(1).lef: $(call results,$(1))/6_final.odb
+	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$$(corner) ABSTRACT_CORNER=$$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 endef
-$(foreach top,$(TOPS),$(eval $(call top_rules,$(top))))
+$(eval $(call level_rules,fecd_slice,))
+$(foreach top,$(TOPS),$(eval $(call level_rules,$(top),fecd_slice-views)))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
+HANDOFF        = $(CURDIR)/build/handoff
+.PHONY: handoff
+handoff: $(addsuffix -views,$(LEVELS))
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef $(level).lef \
+	    $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib) $(HANDOFF)/$(level)/ && \
+	  cp $(if $(filter fecd_slice,$(level)),constraints/fecd_slice_*.sdc,constraints/fecd_func.sdc constraints/fecd_shift.sdc) \
+	    $(HANDOFF)/$(level)/ &&) true
 
 # ------------------------------------------------------------------------------
 # Stages over every level
@@ -71,7 +86,7 @@ $(foreach top,$(TOPS),$(eval $(call top_rules,$(top))))
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
-abstract: fecd_slice-abstract
+abstract: fecd_slice-views
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -86,9 +101,11 @@ early-fecd_slice: fecd_slice-place
 early-fecd early-fecd_revb: early-%: %-synth
 	signoff run signoff/$*.toml --early $(call results,$*)/1_2_yosys.v
 
+REPORT_STAGE  ?= 3_place
 .PHONY: report-fecd_slice report-fecd report-fecd_revb
 report-fecd_slice report-fecd report-fecd_revb: report-%:
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
 .PHONY: check-fecd_slice check-fecd check-fecd_revb
 check: check-fecd_slice
@@ -96,6 +113,13 @@ check-fecd_slice check-fecd check-fecd_revb: check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  CHECK_ODB=$(or $(CHECK_ODB),$(call results,$*)/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan \
 	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/3_place.odb)
+
+# The same targets on the routed layout, with the utilization target held
+.PHONY: check-final-fecd_slice check-final-fecd check-final-fecd_revb
+check-final-fecd_slice check-final-fecd check-final-fecd_revb: check-final-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_FINAL=1 \
+	  CHECK_ODB=$(call results,$*)/6_final.odb RUN_LOG_NAME_STEM=check_final \
+	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/6_final.odb)
 
 # ------------------------------------------------------------------------------
 # Tests (the README's test command)
@@ -113,16 +137,76 @@ bench:
 	signoff run signoff/fecd.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fecd.bench
 
 # ------------------------------------------------------------------------------
+# Sign-off (outside CI, hours)
+# ------------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts on each. A failing step does not stop the rest, and
+# make signoff fails if any step failed or any level is short of SIGNOFF PASS.
+SIGNOFF_STEPS  = fecd_slice-views signoff-fecd_slice check-final-fecd_slice scan-sim-fecd_slice \
+                 fecd-views signoff-fecd check-final-fecd scan-sim-fecd flat-timing-fecd \
+                 fecd_revb-views signoff-fecd_revb check-final-fecd_revb scan-sim-fecd_revb flat-timing-fecd_revb \
+                 xsim handoff
+.PHONY: signoff signoff-fecd_slice signoff-fecd signoff-fecd_revb
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-fecd_slice signoff-fecd signoff-fecd_revb: signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* 2>&1 | tee build/signoff/$*.log
+	tail -n 1 build/signoff/$*.log | grep -q '^SIGNOFF PASS'
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+# Icarus cannot take the packed-array parameters of fecd_window_pkg, so Yosys
+# elaborates the RTL first, without optimisation, and Icarus runs the result.
+XSIM          = build/xsim
+XSIM_FILES    = $(shell python3 -c 'import json; print(*json.load(open("designs/fecd.json"))["files"])')
+XSIM_MODELS   = tb/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv
+
+# $(1) work directory, $(2) RTL root
+xsim_run      = mkdir -p $(1) && \
+                yosys -q -l $(1)/elaborate.log -p 'read_verilog -sv -lib $(XSIM_MODELS); \
+                  read_slang --threads 1 --keep-hierarchy --top fecd $(addprefix $(2)/,$(XSIM_FILES)); \
+                  hierarchy -top fecd; simplemap t:$$bwmux; opt_clean; write_verilog -noattr $(1)/fecd.v' && \
+                iverilog -g2012 -s fecd_xsim_tb -o $(1)/fecd_xsim.vvp tb/fecd_xsim_tb.sv $(1)/fecd.v $(XSIM_MODELS) && \
+                vvp -n -l $(1)/xsim.log $(1)/fecd_xsim.vvp
+
+.PHONY: xsim xsim-selftest
+xsim:
+	$(call xsim_run,$(XSIM),.)
+
+# Passes only when the check catches a slice whose loaded flags lost their reset
+xsim-selftest:
+	rm -rf $(XSIM)/selftest
+	mkdir -p $(XSIM)/selftest
+	cp -r rtl $(XSIM)/selftest/rtl
+	sed -i '0,/loaded <= 5.d0;/{//d}' $(XSIM)/selftest/rtl/fecd_slice_control.sv
+	! cmp -s rtl/fecd_slice_control.sv $(XSIM)/selftest/rtl/fecd_slice_control.sv
+	! ( $(call xsim_run,$(XSIM)/selftest,$(XSIM)/selftest) )
+	grep -q 'XSIM FAIL [1-9][0-9]* control outputs' $(XSIM)/selftest/xsim.log
+	@echo 'XSIM SELFTEST PASS'
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
+PICTURE_STAGE ?= 6_final
 .PHONY: pictures
 pictures:
 	mkdir -p doc/pictures
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen \
-	  PICTURE_ODB=$(call results,$(level))/3_place.odb PICTURE_PNG=doc/pictures/$(level)_place.png \
+	  PICTURE_ODB=$(call results,$(level))/$(PICTURE_STAGE).odb PICTURE_PNG=doc/pictures/$(level)_$(PICTURE_STAGE).png \
 	  openroad -no_init -exit scripts/layout_picture.tcl && \
-	  convert doc/pictures/$(level)_place.png -resize '800x800>' -colors 64 doc/pictures/$(level)_place.png &&) true
+	  convert doc/pictures/$(level)_$(PICTURE_STAGE).png -resize '800x800>' -colors 64 doc/pictures/$(level)_$(PICTURE_STAGE).png &&) true
 
 .PHONY: clean
 clean:

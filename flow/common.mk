@@ -64,6 +64,7 @@ export SKIP_REPORT_METRICS    ?= 1
 # ------------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FECD_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL            = $(FECD_SCRIPTS)/post_cts.tcl
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export LAYER_PARASITICS_FILE   = $(FECD_SCRIPTS)/parasitics.tcl

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl: placed design against floorplan and scan targets
+# check_floorplan.tcl: layout against floorplan, scan and cell targets
 # ==============================================================================
 
 source $::env(FECD_SCRIPTS)/geometry.tcl
@@ -60,8 +60,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
   $utilization $cell_area $macro_area $core_width $core_height]
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
 if {$top} {
   verdict 1 utilization $detail
+} elseif {$final} {
+  # The routed slice holds the target to within two points
+  set target $::env(TARGET_UTILIZATION)
+  verdict [expr {abs($utilization - $target) <= 2.0}] utilization "$detail, target $target%"
 } else {
   # The placed slice has no tree or hold buffers yet, so only a gross miss fails
   set target $::env(TARGET_UTILIZATION)
@@ -69,6 +74,27 @@ if {$top} {
   set aspect [expr {$core_height / $core_width}]
   verdict [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.02 * $::env(CORE_ASPECT)}] core_aspect [format "%.3f" $aspect]
 }
+
+# ------------------------------------------------------------------------------
+# Threshold voltage mix
+# ------------------------------------------------------------------------------
+
+# Share of SLVT among the level's own logic cells, fill, taps and decaps aside
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+verdict [expr {$logic_cells > 0 && $slvt_share <= 28.0}] slvt_share \
+  [format "%.1f%% (%d of %d cells), at most 28%%" $slvt_share $slvt_cells $logic_cells]
 
 # ------------------------------------------------------------------------------
 # Routing layers

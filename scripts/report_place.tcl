@@ -1,16 +1,38 @@
 # ==============================================================================
-# report_place.tcl: placed timing at every corner
+# report_place.tcl: timing of one stage's database at every corner
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+# Parasitics by stage
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} elseif {[string match 4_* $stage]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} elseif {[string match 5_* $stage]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  set_propagated_clock [all_clocks]
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
+  }
+}
 
 # Summary
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+
+# Clock tree
+if {$stage ne "3_place"} {
+  report_clock_skew -digits 1
+  report_clock_latency -digits 1
+}
 
 # Worst paths
 report_checks -path_delay max -format end -group_path_count 10

@@ -11,9 +11,18 @@ read_db $::env(RESULTS_DIR)/$source.odb
 # Without port drivers, because write_timing_model counts the clock port's
 # driver into every arc
 set ::env(FECD_VIEWS) 1
-read_sdc $::env(FECD_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$source.spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FECD_SDC)
+  read_spef $spef
+} elseif {$source eq "3_place"} {
+  read_sdc $::env(FECD_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+} else {
+  error "abstract: $spef is missing"
+}
 
 set corner $::env(ABSTRACT_CORNER)
 set_clock_latency -source 0 [all_clocks]
