@@ -53,12 +53,32 @@
   "bench": {
     "top": "fecd_tb",
     "files": [
+      "tb/fecd_tb_wishbone_monitor.sv",
       "tb/fecd_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "defines": {
+      "FECD_DUT": "fecd_revb"
+    },
+    "plusargs": [
+      "+test=workload",
+      "+test=line_rate",
+      "+test=gaps +seed=3",
+      "+test=sparse +seed=1",
+      "+test=directed",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=power_on +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=power_on +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=power_on +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=registers",
+      "+test=misplaced"
+    ]
   },
   "spec": null,
   "model": null,

@@ -40,12 +40,29 @@
       "rtl/fecd_reset_sync.sv",
       "rtl/fecd_sync.sv",
       "rtl/fecd.sv",
+      "tb/fecd_tb_wishbone_monitor.sv",
       "tb/fecd_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=line_rate",
+      "+test=gaps +seed=3",
+      "+test=sparse +seed=1",
+      "+test=directed",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=power_on +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=power_on +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=power_on +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=registers",
+      "+test=misplaced"
+    ],
     "instance": "dut.g_lane[0].u_slice"
   },
   "spec": null,

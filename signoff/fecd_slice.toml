@@ -79,3 +79,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+# Elaboration-time code of the window package and DECODERS = 4 arms
+[[coverage.exclude]]
+module = "fecd_window_pkg"
+text   = ["build_columns()", "value < 256", "weight >= 3", "p = 120", "build_positions()", "p = 0; p < 128"]
+reason = "code tables, built once at elaboration into the COLUMNS and POSITIONS constants"
+
+[[coverage.exclude]]
+module = "fecd_window_pkg"
+text   = ["node_depth(", "rest > 1"]
+reason = "tree depth, used only for localparams of the load unit"
+
+[[coverage.exclude]]
+module = "fecd_window_pkg"
+text   = ["decoders == 3", "decoders == 4 && k < 2", "1: return", "2: return", "default: return word"]
+reason = "decode schedule, called only with the constant DECODERS and decoder number and folded at elaboration; the DECODERS = 4 arms are switched off"
+
+[[coverage.exclude]]
+module = "fecd_window_pkg"
+text   = ["source_bank(input", "slot_source(input", "bank_slots(input", "source < 3", "source_bank(decoders, source) == bank", "count == slot"]
+reason = "write sources and bank slots, evaluated into localparams of the window"
+
+[[coverage.exclude]]
+module = "fecd_window"
+text   = ["decoder_form(DECODERS, k) == 0 || decoder_form(DECODERS, k) == parity + 1"]
+reason = "with DECODERS = 3 every decoder reads codeword w, so the condition always holds; the false arm serves DECODERS = 4"
