@@ -122,6 +122,95 @@ check-final-fecd_slice check-final-fecd check-final-fecd_revb: check-final-%:
 	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/6_final.odb)
 
 # ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# Each top is linked with the slice netlist and timed flat, one mode and corner
+# a session. Before routing, FLAT_STAGE=3_place FLAT_NO_SPEF=1 runs it without
+# parasitics, and its figures are then no sign-off figures.
+FLAT_STAGE    ?= 6_final
+FLAT_NO_SPEF  ?= 0
+FLAT_DIR       = $(CURDIR)/build/flat
+FLAT_MODES     = func shift
+FLAT_CORNERS   = slow fast
+
+# The platform's lists for the flow's own corners, asked of ORFS only when a
+# recipe needs them
+flat_orfs_list = $(shell $(MAKE) -s -C $(FLOW_HOME) --no-print-directory \
+                   DESIGN_CONFIG=$(CURDIR)/flow/fecd_slice/config.mk \
+                   print-$(1) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+flat_libs_slow = $(call flat_orfs_list,WC_NLDM_LIB_FILES)
+flat_libs_fast = $(call flat_orfs_list,BC_NLDM_LIB_FILES)
+
+# The flow's netlist where it wrote one, else one written here from the database
+flat_netlist   = $(or $(wildcard $(call results,$(1))/$(FLAT_STAGE).v),$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v)
+
+define flat_netlist_rule
+$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v: $(call results,$(1))/$(FLAT_STAGE).odb
+	mkdir -p $$(@D)
+	NETLIST_ODB=$$< NETLIST_V=$$@ openroad -no_init -exit -no_splash -threads 2 \
+	  scripts/write_netlist.tcl > $$@.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call flat_netlist_rule,$(level))))
+
+# One session: top, mode, corner, SDC, output folder, then any overrides
+flat_session   = env FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_OUT=$(5) \
+                   FLAT_TOP_NETLIST=$(call flat_netlist,$(1)) \
+                   FLAT_SLICE_NETLIST=$(call flat_netlist,fecd_slice) \
+                   FLAT_TOP_SPEF=$(call results,$(1))/$(FLAT_STAGE).spef \
+                   FLAT_SLICE_SPEF=$(call results,fecd_slice)/$(FLAT_STAGE).spef \
+                   FLAT_LIBS='$(flat_libs_$(3))' FLAT_NO_SPEF=$(FLAT_NO_SPEF) $(6) \
+                   sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(5).log 2>&1
+
+# A session of a top's table: its line, or one saying that it gave none
+flat_line      = $(call flat_session,$(1),$(2),$(3),$(CURDIR)/constraints/fecd_$(2).sdc,$(FLAT_DIR)/$(1)/$(2)_$(3)) \
+                   || status=1; \
+                 cat $(FLAT_DIR)/$(1)/$(2)_$(3)/summary.txt 2>/dev/null \
+                   || echo "$(1) $(2) $(3) FAIL no result, see $(FLAT_DIR)/$(1)/$(2)_$(3).log" \
+                   | tee $(FLAT_DIR)/$(1)/$(2)_$(3)/summary.txt; \
+                 cat $(FLAT_DIR)/$(1)/$(2)_$(3)/summary.txt >> $(FLAT_DIR)/$(1)/summary.txt;
+
+$(foreach top,$(TOPS),$(eval flat-timing-$(top): $(call flat_netlist,$(top)) $(call flat_netlist,fecd_slice)))
+
+# Every mode and corner runs and reports before the status is given
+.PHONY: $(addprefix flat-timing-,$(TOPS))
+$(addprefix flat-timing-,$(TOPS)): flat-timing-%:
+	@rm -rf $(FLAT_DIR)/$*
+	@mkdir -p $(addprefix $(FLAT_DIR)/$*/,$(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS))))
+	@printf '%-10s %-6s %-5s %9s %12s %9s %12s %13s %9s  %s\n' top mode corner "setup WNS" "setup TNS" \
+	  "hold WNS" "hold TNS" unconstrained latency result | tee $(FLAT_DIR)/$*/summary.txt
+	@$(if $(filter-out 0,$(FLAT_NO_SPEF)),echo "WARNING: figures without SPEF are no sign-off figures",true)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_line,$*,$(mode),$(corner)))) \
+	echo "Table in $(FLAT_DIR)/$*/summary.txt"; \
+	exit $$status
+
+# Each bad input must fail its session for the reason expected
+flat_expect    = if $(call flat_session,fecd,func,slow,$(2),$(FLAT_DIR)/selftest/$(1),$(4)); then \
+                   echo "selftest $(1): passed, but must fail"; status=1; \
+                 elif grep -q '$(3)' $(FLAT_DIR)/selftest/$(1)/summary.txt 2>/dev/null; then \
+                   echo "selftest $(1): fails as it must: `cat $(FLAT_DIR)/selftest/$(1)/summary.txt`"; \
+                 else \
+                   echo "selftest $(1): fails without '$(3)', see $(FLAT_DIR)/selftest/$(1).log"; status=1; \
+                 fi;
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(call flat_netlist,fecd) $(call flat_netlist,fecd_slice)
+	@rm -rf $(FLAT_DIR)/selftest
+	@mkdir -p $(FLAT_DIR)/selftest
+	@sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 400 /' \
+	  constraints/fecd_func.sdc > $(FLAT_DIR)/selftest/short_period.sdc
+	@grep -v 'set_output_delay .* $$output_bus$$' constraints/fecd_func.sdc > $(FLAT_DIR)/selftest/loose.sdc
+	@echo 'set_max_transition -clock_path 1 [get_clocks clk]' >> $(FLAT_DIR)/selftest/loose.sdc
+	@echo 'module fecd_other (); endmodule' > $(FLAT_DIR)/selftest/no_slice.v
+	@status=0; \
+	$(call flat_expect,short_period,$(FLAT_DIR)/selftest/short_period.sdc,FAIL setup) \
+	$(call flat_expect,loose,$(FLAT_DIR)/selftest/loose.sdc,unconstrained.*clock slew) \
+	$(call flat_expect,no_spef,$(CURDIR)/constraints/fecd_func.sdc,FAIL missing top SPEF,FLAT_NO_SPEF=0 FLAT_TOP_SPEF=$(FLAT_DIR)/selftest/none.spef) \
+	$(call flat_expect,no_slice,$(CURDIR)/constraints/fecd_func.sdc,FAIL link,FLAT_SLICE_NETLIST=$(FLAT_DIR)/selftest/no_slice.v) \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Tests (the README's test command)
 # ------------------------------------------------------------------------------
 
@@ -134,7 +223,7 @@ model-check:
 # Testbench on the RTL, with its mutants, at the base top
 bench:
 	signoff lock
-	signoff run signoff/fecd.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fecd.bench
+	signoff run signoff/fecd.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/fecd.bench
 
 # ------------------------------------------------------------------------------
 # Sign-off (outside CI, hours)
@@ -194,6 +283,28 @@ xsim-selftest:
 	! ( $(call xsim_run,$(XSIM)/selftest,$(XSIM)/selftest) )
 	grep -q 'XSIM FAIL [1-9][0-9]* control outputs' $(XSIM)/selftest/xsim.log
 	@echo 'XSIM SELFTEST PASS'
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# SCAN_ODB replaces the level's database, SCAN_SLICE_ODB the slice's, whose
+# netlist the tops shift through
+SCAN_STAGE     ?= 6_final
+SCAN_SLICE_ODB ?= $(call results,fecd_slice)/$(SCAN_STAGE).odb
+scan_odb        = $(or $(SCAN_ODB),$(call results,$(1))/$(SCAN_STAGE).odb)
+
+.PHONY: scan-sim scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb scan-sim-selftest
+scan-sim: scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb
+
+scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb: scan-sim-%:
+	python3 scripts/scan_sim.py --level $* --odb $(call scan_odb,$*) --work $(CURDIR)/build/scan/$* \
+	  $(if $(filter $(TOPS),$*),--slice-odb $(SCAN_SLICE_ODB))
+
+# A copy of the slice netlist with one scan connection moved must fail
+scan-sim-selftest:
+	python3 scripts/scan_sim.py --level fecd_slice --odb $(call scan_odb,fecd_slice) \
+	  --work $(CURDIR)/build/scan/selftest --self-test
 
 # ------------------------------------------------------------------------------
 # Pictures
