@@ -248,6 +248,19 @@ def build_directed(words, rng):
     e(1, 15, 63, 30)
     e(1, 16, 30, 8)
 
+    # lane 1: P0 flip at the index of a P1 entry, read at period 14
+    # i = B(11)[20][49] at rel 0 is the index of X = (11,49) and lies in
+    # Y = (10,20). Y = {i, a1, a2, a3} and X = {i, e1, e2, e3} read clean
+    # until P2 clears a1 to a3 after the P1 read of Y, and e1 early in
+    # period 14. P0 then flips i from Y = {i} at step 20, which must disarm
+    # X, so X = {e2, e3} fails at step 49 rather than flip i back. P2
+    # clears e2 and e3 after that read.
+    e(1, 11, 20, 49, rel=0)
+    for column in (24, 33, 40):
+        e(1, 11, 20, column)
+    for column in (30, 52, 56):
+        e(1, 12, 49, column)
+
     # lane 2: tied least reliable positions in pair 0
     # (0,10): errors at rows 12 (rel 0) and 40, correct row 50 at rel 0
     e(2, 0, 12, 10, rel=0)
@@ -292,6 +305,14 @@ def build_directed(words, rng):
     e(3, 7, 40, 10)
     e(3, 7, 40, 50)
     case.reliability(3, 7, 40, 20, 0)
+
+    # lane 3: double error exactly at the level in (0,61), read at period 2
+    # Its left half is column 61 of B(0), whose crossing codewords lie in
+    # pair -1 and are never decoded, so only the double-error step of
+    # (0,61) corrects the two bits. It is armed only because its least
+    # reliability, rel 3, is not above level 3.
+    e(3, 0, 5, 61, rel=model.DEFAULT_LEVEL)
+    e(3, 0, 30, 61)
 
     # lane 3: four-error square with tied minima in B(10), rows 20 and 21
     for row in (20, 21):
@@ -417,6 +438,19 @@ def check_directed(case, result):
            (8, 30, 63))
     step63("P0 step 63 right half", 1, 18, 2, (14, 63), (15, 63, 3))
 
+    r = grant_of(traces[1], 14, 20)
+    d = read_of(r, 2)
+    x = {(read[0], read[1]): read for read in reads_of(traces[1], 11, 49)}
+    p2, p1 = x.get((13, 49)), x.get((14, 49))
+    ok = (d is not None and d[1:3] == (10, 20) and d[4] == (ROWS + 49,)
+          and (11, 20, 49) in r["grants"] and p2 is not None and p2[3] == 0
+          and p1 is not None and p1[3] != 0 and not model.odd(p1[3])
+          and p1[4] is None)
+    expect("P0 flip disarms a P1 entry", 1, 14, 20, ok,
+           "Y flips %s, X syndromes %s"
+           % (d[4] if d else None,
+              [(k, v[3], v[4]) for k, v in sorted(x.items())]))
+
     # lane 2
     ties = []
     for codeword, flips in ((10, (12, 40)), (50, (73, 97)), (40, (25, 84))):
@@ -453,6 +487,13 @@ def check_directed(case, result):
            "grants %s, (6,40) in period 8 %s"
            % (r["grants"] if r else None,
               [(x[3], x[4]) for x in later]))
+
+    r = grant_of(traces[3], 2, 61)
+    d = read_of(r, 0)
+    ok = (d is not None and d[1:3] == (0, 61) and d[4] == (5, 30)
+          and 0 in r["admitted"])
+    expect("double error at the level", 3, 2, 61, ok,
+           "(0,61) flips %s" % (d[4] if d else None,))
 
     for row in (20, 21):
         r = grant_of(traces[3], 11, row)
@@ -738,7 +779,8 @@ def case_directed():
                "directed patterns: step-63 decodes of each pair, row 0 of the"
                " draining block, stale cancel with collision, plain collision,"
                " full flip queue, tied minima, used flag, flip at a completing"
-               " index as its row arrives, four-error square",
+               " index as its row arrives, double error at the level, P0 flip"
+               " at the index of a P1 entry, four-error square",
                check)
 
 
