@@ -75,3 +75,4 @@ export LAYER_PARASITICS_FILE   = $(FECD_SCRIPTS)/parasitics.tcl
 
 export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
+export PRE_GLOBAL_ROUTE_TCL    = $(FECD_SCRIPTS)/routing_layers.tcl

@@ -100,8 +100,32 @@ verdict [expr {$logic_cells > 0 && $slvt_share <= 28.0}] slvt_share \
 # Routing layers
 # ------------------------------------------------------------------------------
 
+# The slice's signals stay below M6, which carries its straps and is left to
+# the top's routes across the slice
 set layer_limit [expr {$top ? "M7" : "M6"}]
-verdict [expr {$::env(MAX_ROUTING_LAYER) eq $layer_limit}] routing_layers "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), expected $layer_limit"
+set signal_limit [expr {$top ? "M7" : "M5"}]
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq $signal_limit}] routing_layers "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), expected $signal_limit"
+set signal_level [[[ord::get_db_tech] findLayer $signal_limit] getRoutingLevel]
+set high_signals 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $signal_level} {
+      incr high_signals
+      break
+    }
+  }
+}
+verdict [expr {$high_signals == 0}] signal_layers "$high_signals signal nets routed above $signal_limit"
 set limit_level [[[ord::get_db_tech] findLayer $layer_limit] getRoutingLevel]
 set high {}
 foreach net [$block getNets] {

@@ -35,4 +35,7 @@ export MIN_STRIP_WIDTH         = 50
 # Routing
 # ------------------------------------------------------------------------------
 
-export MAX_ROUTING_LAYER       = M6
+# Signals stay on M2 to M5. M6 carries the slice's supply straps and is left
+# to the top, whose only other layer over a slice is the vertical M7.
+export MAX_ROUTING_LAYER       = M5
+export ABSTRACT_OPEN_LAYERS    = M6
