@@ -114,6 +114,16 @@ check-fecd_slice check-fecd check-fecd_revb: check-%:
 	  CHECK_ODB=$(or $(CHECK_ODB),$(call results,$*)/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan \
 	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/3_place.odb)
 
+# The check must fail on a copy of the placed slice with every cell SLVT
+.PHONY: check-selftest
+check-selftest:
+	mkdir -p build/check
+	CHECK_ODB=$(call results,fecd_slice)/3_place.odb SWAPPED_ODB=$(CURDIR)/build/check/slvt.odb \
+	  openroad -no_init -exit -threads 1 scripts/slvt_swap.tcl > build/check/slvt_swap.log 2>&1
+	! $(MAKE) --no-print-directory check-fecd_slice CHECK_ODB=$(CURDIR)/build/check/slvt.odb > build/check/selftest.log 2>&1
+	grep -q '^FAIL slvt_share' build/check/selftest.log
+	@echo 'CHECK SELFTEST PASS'
+
 # The same targets on the routed layout, with the utilization target held
 .PHONY: check-final-fecd_slice check-final-fecd check-final-fecd_revb
 check-final-fecd_slice check-final-fecd check-final-fecd_revb: check-final-%:

@@ -415,6 +415,25 @@ clock at 10 ns). Uncertainty is 30 ps for setup and 8 ps for hold in both
 modes. Timing is signed off at the slow, typical and fast corners with 5%
 on-chip variation.
 
+In the slice the tree builder grows the tree from the clk pin with LVT
+BUFx12 buffers, one gated branch under each of the 61 clock gates and a
+register tree for the ungated flip-flops. The SRAMs' clock pins are taken
+off the clock net before the tree is built and joined to the nearest leaf
+of the register tree afterwards, because the builder would otherwise give
+them a macro tree of their own, clocked well ahead of the registers that
+they talk to. Port budgets count from the mean clock arrival at the
+registers, so the constraints are read again once the tree exists.
+
+The top has a trunk of its own. Repeaters at most 100 um apart run from the
+clk pin along the south band and up the channels, to a tap buffer for each
+region of top registers and to a driver under each slice's clock pin. The
+tree builder grows trees only under the taps. Each branch is then delayed
+by BUFx2 stages until its mean arrival at the slow corner equals that of
+the latest branch, where a slice's arrival is its pin arrival plus its own
+insertion delay from its timing view. The top registers that drive and
+capture the slice ports are thereby clocked near the slices' mean arrival,
+from which the slice budgets count.
+
 5.2 Resets
 ----------
 
@@ -434,7 +453,48 @@ next transfer after a reset of either side.
 Scan is full. Flip-flops are replaced by scan flip-flops and stitched by
 location in the physical flow. Clock gates are instances of
 ``fecd_clock_gate`` on the kit's ICG cell, with test_mode on its scan
-enable, and synchronizers are instances of ``fecd_sync``.
+enable, and synchronizers are instances of ``fecd_sync``. Each clock has
+chains of its own, and no chain ends on a synchronizer's first stage.
+
+The slice has four chains of 6,845 scan flip-flops in all. Each top has 20
+chains: chains 0 to 15 pass through the slices (slice l, chain k on
+scan_in[4l+k] and scan_out[4l+k]), and chains 16 to 19 hold the top's own
+flip-flops. The ASAP7 scan flip-flop has only an inverted output, so a
+chain inverts where it holds an odd number of inverting stages. The
+lengths below were traced by the scan shift simulation (section 5.4) on
+the placed databases. They are the same at both tops.
+
+.. table:: Scan chains
+
+   ======  =========  ======  ========  ========
+   Level   Chains     Length  Output    Clock
+   ======  =========  ======  ========  ========
+   slice   0 to 2     1712    true      clk
+   slice   3          1709    inverted  clk
+   top     16, 17     1470    true      clk
+   top     18         1469    inverted  clk
+   top     19         68      true      wb_clk
+   ======  =========  ======  ========  ========
+
+The two flip-flops of the core reset synchronizer have an asynchronous
+reset, which no ASAP7 scan flip-flop has, and stay out of the chains. The
+core reset therefore cannot be controlled from scan in capture. Shifting is
+not affected.
+
+5.4 Own checks
+--------------
+
+Three short simulations of the project's own complement the sign-off
+command. The scan shift simulation (``make scan-sim-LEVEL``) traces every
+chain of a level's database, through the slices at a top, and shifts a
+random pattern, all zeros and all ones through every chain of the gate
+netlist in Verilator. The four-state reset simulation (``make xsim``) runs
+the top's elaborated RTL in Icarus from an unknown state and fails if any
+control output is unknown after the reset of the Interface Specification,
+section 5.3. Flat timing (``make flat-timing-TOP``) times each top with the
+slices' own netlists and parasitics in place of their views. Each check has
+a self-test target that feeds it a bad input and passes only if the check
+fails.
 
 6. Reference Model
 ==================
@@ -453,7 +513,10 @@ floorplan scripts and recorded in section 7.3.
 7.1 Slice
 ---------
 
-The slice is twice as high as wide and routes on M1 to M6. The six SRAMs
+The slice is twice as high as wide. Its signals route on M2 to M5, and M6
+carries only its supply straps, which are its supply pins. The top, whose
+only other layer over a slice is the vertical M7, routes across the slices
+on M6 between the straps. The six SRAMs
 stand in two columns of three in the southern part, flush with the west and
 east core edges, with their pins facing a central strip. The strip holds
 the input register, the load unit's row logic, the six SRAM datapaths, the
@@ -468,7 +531,8 @@ without fill or decap, and the SRAMs.
 7.2 Top
 -------
 
-The top is about 1.6 times as wide as high and routes on M1 to M7. The four
+The top is about 1.6 times as wide as high and routes on M1 to M7, with M6
+open over the slices. The four
 slices stand in one row, west to east, slice 0 taking lane 0, with channels
 of 10 um in both revisions. Under each slice its SRAM pair stands with pins
 facing a datapath gap under the slice's row input pins, where the lane
