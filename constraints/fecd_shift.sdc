@@ -64,11 +64,17 @@ set_output_delay {*}$core -min 0 $output_bus
 # Scan chains, clk
 # ------------------------------------------------------------------------------
 
-set test_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 4000 $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 18 hold core flip-flops and chain 19 the register port's
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # ------------------------------------------------------------------------------
 # Core reset
@@ -91,6 +97,12 @@ set_input_delay {*}$register -min 0 $register_inputs
 set register_outputs [get_ports {wb_dat_o[*] wb_ack_o}]
 set_output_delay {*}$register -max 4500 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# The register port's scan chain
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[19]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[19]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[19]}]
 
 # ------------------------------------------------------------------------------
 # Crossings between clk and wb_clk

@@ -41,7 +41,23 @@ export REVB_CUT                = 12
 export NORTH_CUT              ?= 0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Own trunk to a tap for each register region and to each slice pin, the
+# builder's trees under the taps, then every branch delayed to the latest
+export PRE_CTS_TCL             = $(FECD_SCRIPTS)/top_taps.tcl
+export LEVEL_CLOCK_TCL         = $(FECD_SCRIPTS)/top_clock.tcl
+export TOP_CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
+export TOP_CLOCK_TAP_CELL      = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_SPACING       = 100
+export TOP_CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_STAGE_PS      = 30
+export FECD_REPAIR_ARGS        = -max_buffer_percent 50
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER       = M7
+export POST_GLOBAL_ROUTE_TCL   = $(FECD_SCRIPTS)/top_grt_report.tcl

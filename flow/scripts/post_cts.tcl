@@ -82,7 +82,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FECD_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The tops' scan shift paths need more hold buffers than the stock cap allows
+if {[info exists ::env(FECD_REPAIR_ARGS)]} {
+  repair_timing_helper {*}$::env(FECD_REPAIR_ARGS)
+} else {
+  repair_timing_helper
+}
 
 detailed_placement
 check_placement -verbose
