@@ -634,3 +634,24 @@ expected. The planned size is corrected to about 49,000 cells per slice and
 
 At a pre-FEC bit error rate of 4e-3 the reference model leaves residual
 errors of 2.7e-5 with three decoders and 1.9e-5 with four.
+
+9.2 RTL freeze
+--------------
+
+The RTL is frozen at b179396, after the four-state reset simulation led to
+the last change (STATUS.busy known from the first register cycle of a
+reset). A later RTL change needs a reason from a report, a review or a
+failing test. Three such reasons stand open. The mutant runs found two
+pieces of slice logic without effect at any port: the disarm of a bank 0
+entry by P0's own write, which nothing reads before the next shift, and
+the reliability bits of the block SRAMs' row-update writes, which are
+never read back. The slice's sign-off run also reports registers whose
+next states differ from the RTL, which is not yet diagnosed.
+
+9.3 Outline for the goals
+-------------------------
+
+The routed slice (run 12) holds 9,135 um2 of cells with taps and 9,337
+um2 of SRAMs. At 48% and an aspect of 2 its core is 138.7 x 277.4 um. With
+the same bands and channels, the base top's die becomes about 656.4 x
+404.3 um (0.265 mm2) and Rev B's about 656.4 x 392.3 um (0.258 mm2).

@@ -33,6 +33,9 @@ utilization counts cells, taps and macros over the core.
    09    (note 4)    fecd_revb   placement  -103.6    -474.8      -9.5      not read    -      (note 3)     72%
    10    (note 5)    fecd        placement  -341.2    -10,470     -5.8      not read    -      (note 3)     -
    10    (note 5)    fecd_revb   global     diverged  -           -         -           -      -            -
+   11    (note 6)    fecd_slice  routed     -14.5     -295        +13.6     0 (25.2%)   0      9,087        44.9%
+   12    2f0d0f0     fecd_slice  routed     -48.7     -4,049      -8.4      0 (30.8%)   0      9,135        45.0%
+   13    15c3abc     fecd        clock tree -202      -151,205    +15.0     not conv.   -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -40,7 +43,10 @@ DECODERS = 4 and the first decode window. Note 2: design area 18,181 um2
 with the macros. Note 3: the tops ran with the slice abstract of run 04,
 with the block counter fed from the north band; their design area with
 macros and slices is 184,171 um2 (fecd) and 184,250 um2 (fecd_revb). Hold
-at placement is before any hold repair and with ideal clocks.
+at placement is before any hold repair and with ideal clocks. Note 6: run 11 routed the slice's signals on M2 to M6 (before 2f0d0f0);
+its WNS, TNS and hold are at global route. Run 12's timing is from the
+flow's extraction of the routed slice; run 13's is after the clock tree,
+and its global route did not converge (runs/04-slice-route.rst).
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -57,6 +63,15 @@ The testbench and mutant runs are recorded in the same way.
    B3    21e47d8     signoff --only lock,design,bench     PASS, 16 of 16 items (CI rehearsal on a
                                                           clean clone)
    M2    21e47d8     signoff --only mutants               PASS, 28 of 30 and 19 of 20 caught, 476 s
+   C1    e32bf03     signoff --only coverage, each level  PASS, fecd 91.8% lines and 92.1% branches
+                                                          before exclusions, 100% after
+   B4    eb2cfec     signoff --only bench, each level     PASS, 12 of 12 runs at fecd, fecd_revb and
+                                                          fecd_slice
+   M3    eb2cfec     signoff --only mutants               fecd PASS 28 of 30 and 19 of 20; fecd_slice
+                                                          FAIL 25 of 30 (26 needed), 19 of 20
+   S1    15c3abc     signoff fecd_slice, whole run        FAIL: 22 checks pass; mutants, rtl, slack,
+                                                          clocks, electrical, record fail (listed
+                                                          in signoff/pending)
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

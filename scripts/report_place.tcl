@@ -17,9 +17,7 @@ if {$stage eq "3_place"} {
   estimate_parasitics -global_routing
 } else {
   set_propagated_clock [all_clocks]
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
-  }
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 }
 
 # Summary
