@@ -5,6 +5,9 @@
 include = "signoff/fecd.limits.toml"
 design = "designs/fecd.json"
 
+# Four slices read flat make the layout checks several times longer
+patience = 3
+
 [files]
 synth = "build/flow/fecd/results/asap7/fecd/base/1_2_yosys.v"
 odb   = "build/flow/fecd/results/asap7/fecd/base/6_final.odb"
@@ -162,3 +165,20 @@ reason = "write sources and bank slots, evaluated into localparams of the window
 module = "fecd_window"
 text   = ["decoder_form(DECODERS, k) == 0 || decoder_form(DECODERS, k) == parity + 1"]
 reason = "with DECODERS = 3 every decoder reads codeword w, so the condition always holds; the false arm serves DECODERS = 4"
+
+# ------------------------------------------------------------------------------
+# Register port bits that no register field holds
+# ------------------------------------------------------------------------------
+
+# CONTROL keeps bits 2 to 0 and 8 and COMMAND bits 2 to 0, so the other write
+# data bits and the byte selects of the upper half are ignored by design
+[[allow]]
+what   = "unread_input"
+names  = [
+  "wb_dat_i[3]", "wb_dat_i[4]", "wb_dat_i[5]", "wb_dat_i[6]", "wb_dat_i[7]", "wb_dat_i[9]",
+  "wb_dat_i[10]", "wb_dat_i[11]", "wb_dat_i[12]", "wb_dat_i[13]", "wb_dat_i[14]", "wb_dat_i[15]",
+  "wb_dat_i[16]", "wb_dat_i[17]", "wb_dat_i[18]", "wb_dat_i[19]", "wb_dat_i[20]", "wb_dat_i[21]",
+  "wb_dat_i[22]", "wb_dat_i[23]", "wb_dat_i[24]", "wb_dat_i[25]", "wb_dat_i[26]", "wb_dat_i[27]",
+  "wb_dat_i[28]", "wb_dat_i[29]", "wb_dat_i[30]", "wb_dat_i[31]", "wb_sel_i[2]", "wb_sel_i[3]",
+]
+reason = "reserved bits of the register map, ignored on writes"

@@ -13,7 +13,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export SLICE_RESULTS          ?= $(FECD_ROOT)/build/flow/fecd_slice/results/asap7/fecd_slice/base
 export SYNTH_BLACKBOXES        = fecd_slice
 export SYNTH_SCRIPT            = $(FECD_SCRIPTS)/synth_top.tcl
+export SYNTH_CANONICALIZE_TCL  = $(FECD_SCRIPTS)/synth_keep.tcl
 export ADDITIONAL_LEFS        += $(SLICE_RESULTS)/fecd_slice.lef
+export ADDITIONAL_GDS         += $(SLICE_RESULTS)/6_final.gds
 export SLOW_LIB_FILES         += $(SLICE_RESULTS)/fecd_slice_slow.lib
 export FAST_LIB_FILES         += $(SLICE_RESULTS)/fecd_slice_fast.lib
 export TYP_LIB_FILES          += $(SLICE_RESULTS)/fecd_slice_typ.lib

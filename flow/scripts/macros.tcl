@@ -48,9 +48,11 @@ if {[is_top_level]} {
   # Port register regions
   # ----------------------------------------------------------------------------
 
-  # The input register stays in the west strip beside its pins and the output
-  # register in the east band. Left free, the placer pulls both towards the
-  # lanes and leaves the ports a cycle of wire.
+  # The input register stays in the south-west corner beside its pins and the
+  # output register in the east band. Left free, the placer pulls both towards
+  # the lanes and leaves the ports a cycle of wire. From the corner the input
+  # bus runs east under the slices, where every layer is free, and not over
+  # slice 0, where only M6 runs east.
   source $::env(FECD_SCRIPTS)/scan_util.tcl
 
   proc input_registers {pattern} {
@@ -113,8 +115,12 @@ if {[is_top_level]} {
   set sram_bottom [expr {[um [$core yMin]] + $::env(SOUTH_BAND_HEIGHT)}]
   set slice_top [expr {$sram_bottom + $sram_height + $::env(SRAM_SLICE_GAP) + $slice_height}]
 
+  set first_sram [tcl::mathfunc::min {*}[lmap inst [find_master_insts $::env(SRAM_MASTER)] {
+    um [[$inst getBBox] xMin]
+  }]]
+  set slice_bottom [expr {$sram_bottom + $sram_height + $::env(SRAM_SLICE_GAP)}]
   add_region input_register \
-    [list $core_left $sram_bottom [expr {$core_left + $::env(WEST_STRIP_WIDTH)}] $slice_top] \
+    [list $core_left [um [$core yMin]] [expr {$first_sram - $::env(MACRO_ROWS_HALO_X)}] $slice_bottom] \
     [input_registers in_*]
   add_region output_register \
     [list [expr {$core_right - $::env(EAST_BAND_WIDTH)}] $sram_bottom $core_right $slice_top] \

@@ -94,10 +94,9 @@ lassign [master_size fecd_slice] slice_width slice_height
 set sram_bottom [expr {$margin + $::env(SOUTH_BAND_HEIGHT)}]
 set slice_top [expr {$sram_bottom + $sram_height + $::env(SRAM_SLICE_GAP) + $slice_height}]
 
-# Input bus over the height of the SRAM row and the slices
+# Input bus at the foot of the west edge, on every other track
 set inputs [ports in_valid in_start in_data*]
-set pitch [expr {floor(($slice_top - $sram_bottom) / [llength $inputs] / $track) * $track}]
-place_row $inputs west $sram_bottom $pitch start
+place_row $inputs west $margin [expr {2 * $track}] start
 
 # Output bus down from the top of the slices
 set outputs [ports out_valid out_start out_data*]

@@ -8,7 +8,8 @@
 
 # Each SRAM clock pin joins the nearest leaf of the tree that its own clock
 # net became, found by walking down through the tree's buffers but never
-# through a clock gate, so the SRAM is clocked with the registers around it
+# through a clock gate, so the SRAM is clocked with the registers around it.
+# A slice's clock pin makes no leaf, because the slice adds its own tree.
 set block [ord::get_db_block]
 proc fecd_tree_leaves {root} {
   set leaves {}
@@ -23,7 +24,7 @@ proc fecd_tree_leaves {root} {
       set master [$inst getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $inst
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         incr flops
       } elseif {[string match BUF* [$master getName]]} {
         foreach out [$inst getITerms] {

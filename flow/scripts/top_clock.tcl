@@ -3,6 +3,61 @@
 # ==============================================================================
 
 source $::env(FECD_SCRIPTS)/top_arrivals.tcl
+source $::env(FECD_SCRIPTS)/scan_util.tcl
+
+# ------------------------------------------------------------------------------
+# Clock gate copies without a tree
+# ------------------------------------------------------------------------------
+
+# The builder copies a clock gate whose registers stand far from it, and can
+# leave the copy's net without a tree, so that one gate drives 90 registers
+# with a 1.4 ns edge. Such registers get a buffer for each group of 16, in
+# order along the net from west to east.
+estimate_parasitics -placement
+set group_size 16
+set group_cell [lindex $::env(CTS_BUF_LIST) 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $x $y [$iterm getInst]]
+    }
+  }
+  if {[llength $sinks] <= $group_size} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / 1000.0}]
+    set pins [lmap member $members {get_pins "[[lindex $member 2] getName]/CLK"}]
+    insert_buffer -buffer_cell $group_cell -load_pins $pins -buffer_name clkgroup \
+      -net_name clkgroup_net -location [list $x $y]
+  }
+
+  # The gate is an x1 cell, so a root buffer beside it drives the groups
+  set root_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(TOP_CLOCK_TAP_CELL) -load_pins $root_pins -buffer_name clkgroup_root \
+    -net_name clkgroup_root_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  puts "top_clock: [$net getName] drove [llength $sinks] registers, now a root and $groups group buffers"
+}
 
 # Every branch is delayed up to the latest one at the first corner, by delay
 # stages in front of its heads. A slice's stages go ahead of its pin driver,
