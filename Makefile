@@ -66,6 +66,33 @@ $(eval $(call level_rules,fecd_slice,))
 $(foreach top,$(TOPS),$(eval $(call level_rules,$(top),fecd_slice-views)))
 
 # ------------------------------------------------------------------------------
+# Slice ECO
+# ------------------------------------------------------------------------------
+
+# Clock and timing ECO on the routed slice, written as the flow variant eco.
+# Its 6_final views come from the stock final report and GDS steps, and its
+# timing views from abstract.tcl, one corner a session as for the base.
+ECO_RESULTS    = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco
+orfs_eco       = $(call orfs,fecd_slice) FLOW_VARIANT=eco
+
+.PHONY: fecd_slice-eco fecd_slice-eco-views
+fecd_slice-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(call results,fecd_slice)/6_final.odb flow/scripts/slice_eco.tcl
+	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(call results,fecd_slice)/6_final RUN_LOG_NAME_STEM=5_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(orfs_eco) do-6_report do-gds
+
+fecd_slice-eco-views: $(ECO_RESULTS)/fecd_slice.lef
+
+$(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
