@@ -432,7 +432,11 @@ by BUFx2 stages until its mean arrival at the slow corner equals that of
 the latest branch, where a slice's arrival is its pin arrival plus its own
 insertion delay from its timing view. The top registers that drive and
 capture the slice ports are thereby clocked near the slices' mean arrival,
-from which the slice budgets count.
+from which the slice budgets count. The tree builder may copy a clock gate
+whose registers stand far from it and leave the copy's net without a tree.
+Such registers get a buffer for each group of 16 and a root buffer beside
+the gate. The SRAM pairs hang on the nearest leaf of their lane's register
+tree, never on a slice's clock net.
 
 5.2 Resets
 ----------
@@ -462,7 +466,7 @@ scan_in[4l+k] and scan_out[4l+k]), and chains 16 to 19 hold the top's own
 flip-flops. The ASAP7 scan flip-flop has only an inverted output, so a
 chain inverts where it holds an odd number of inverting stages. The
 lengths below were traced by the scan shift simulation (section 5.4) on
-the placed databases. They are the same at both tops.
+the routed slice and the routed base top (run 14).
 
 .. table:: Scan chains
 
@@ -471,9 +475,9 @@ the placed databases. They are the same at both tops.
    ======  =========  ======  ========  ========
    slice   0 to 2     1712    true      clk
    slice   3          1709    inverted  clk
-   top     16, 17     1470    true      clk
-   top     18         1469    inverted  clk
-   top     19         68      true      wb_clk
+   top     16, 17     1456    true      clk
+   top     18         1454    true      clk
+   top     19         249     inverted  wb_clk
    ======  =========  ======  ========  ========
 
 The two flip-flops of the core reset synchronizer have an asynchronous
@@ -536,8 +540,12 @@ open over the slices. The four
 slices stand in one row, west to east, slice 0 taking lane 0, with channels
 of 10 um in both revisions. Under each slice its SRAM pair stands with pins
 facing a datapath gap under the slice's row input pins, where the lane
-bus stage and the row register are placed. The input pins and input
-register are in a strip along the west edge. The output stage, status
+bus stage and the row register are placed. The input pins stand on every
+other track at the foot of the west edge, and the input register is held
+to the south-west corner beside them, so that the input bus runs east
+under the slices, where every layer is free, to each lane's gap. Over a
+slice only M6 runs east, and an input register spread up the west strip
+overflowed it there. The output stage, status
 logic and output register are in the north band, with out_* pins on the
 upper part of the east edge. The register file and test logic are in the
 south band with their pins. The monitor keep-out is a 35 x 35 um placement
@@ -645,8 +653,20 @@ failing test. Three such reasons stand open. The mutant runs found two
 pieces of slice logic without effect at any port: the disarm of a bank 0
 entry by P0's own write, which nothing reads before the next shift, and
 the reliability bits of the block SRAMs' row-update writes, which are
-never read back. The slice's sign-off run also reports registers whose
-next states differ from the RTL, which is not yet diagnosed.
+never read back. The two low bits of pending_nonzero in the window are
+never read either, because only the role-0 decoder is counted, so
+uncorrected_count[1] stays 0.
+
+The slice's sign-off run also reports registers whose next states differ
+from the RTL. This is a synthesis effect and no RTL fault. Yosys folds the
+index registers of four code-table lookups in the window into ROM read
+ports and rebuilds them behind the tables, so those registers have no
+partner in the RTL. Synthesis with -nordff keeps them in place, and the
+check then passes on the synthesized slice. The routed slice takes the
+setting in its next run. The tops' synthesis keeps every register of the
+RTL, because it would otherwise merge the registers that each lane
+replicates on purpose (the slice's copies of the reset and settings, row
+valid and row start) into one register that drives all four slices.
 
 9.3 Outline for the goals
 -------------------------

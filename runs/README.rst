@@ -11,8 +11,8 @@ Every run that decided something is listed below, with its record. Timing
 is setup and hold at placement, with estimated parasitics and ideal
 clocks, slow corner for setup and fast for hold, 30 ps uncertainty and 5%
 derate, from ``make report-LEVEL`` (scripts/report_place.tcl). Overflow is
-the placer's final weighted routing congestion, since no level has been
-routed yet. Area is standard-cell area without the macros, and
+the placer's final weighted routing congestion before routing, and the
+global router's overflow and usage after it. Area is standard-cell area without the macros, and
 utilization counts cells, taps and macros over the core.
 
 .. table:: Runs
@@ -36,6 +36,8 @@ utilization counts cells, taps and macros over the core.
    11    (note 6)    fecd_slice  routed     -14.5     -295        +13.6     0 (25.2%)   0      9,087        44.9%
    12    2f0d0f0     fecd_slice  routed     -48.7     -4,049      -8.4      0 (30.8%)   0      9,135        45.0%
    13    15c3abc     fecd        clock tree -202      -151,205    +15.0     not conv.   -      -            -
+   14    7b7d703     fecd        routed     -84.7     -4,705      -15.0     0 (9.3%)    0      (note 7)     70%
+   14    7b7d703     fecd_revb   global     (note 8)  -565        -28.9     0 (10.0%)   -      (note 7)     -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -46,7 +48,11 @@ macros and slices is 184,171 um2 (fecd) and 184,250 um2 (fecd_revb). Hold
 at placement is before any hold repair and with ideal clocks. Note 6: run 11 routed the slice's signals on M2 to M6 (before 2f0d0f0);
 its WNS, TNS and hold are at global route. Run 12's timing is from the
 flow's extraction of the routed slice; run 13's is after the clock tree,
-and its global route did not converge (runs/04-slice-route.rst).
+and its global route did not converge (runs/04-slice-route.rst). Note 7:
+run 14's fecd has 185,253 um2 of design area with macros and slices. Its
+timing is sign-off's (run T1), and its hold is the worst of the three
+corners (-15.0 ps at SS). Note 8: Rev B at global route from the flow's
+report, before its detailed routing (runs/05-tops-route.rst).
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -72,6 +78,16 @@ The testbench and mutant runs are recorded in the same way.
    S1    15c3abc     signoff fecd_slice, whole run        FAIL: 22 checks pass; mutants, rtl, slack,
                                                           clocks, electrical, record fail (listed
                                                           in signoff/pending)
+   R1    3eb2e6b     signoff --only rtl, slice            PASS on a slice synthesized with -nordff
+                                                          (scratch configuration, 158 s); not taken
+                                                          into the routed slice yet
+   E1    3eb2e6b     signoff --only slack,clocks,         FAIL: port skew passes (32.8 ps), setup
+                     electrical on the slice ECO          -75.9 ps, hold -55.4 ps (runs/06-slice-eco.rst)
+   T1    7b7d703     signoff fecd, whole run, --record    FAIL: 24 checks pass (drc, lvs, ir, rtl,
+                                                          equiv, gatesim, mutants, coverage among
+                                                          them); structure, slack, clocks,
+                                                          electrical, levels fail
+   T2    7b7d703     signoff fecd --only structure        PASS with the reserved register bits listed
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

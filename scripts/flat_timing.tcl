@@ -132,11 +132,37 @@ if {$no_spef} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
+  # A driver without loads (an unread input, a tree's dummy load) needs no
+  # parasitics and is not counted
   set unannotated 0
-  foreach {all count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated} $annotation] {
-    incr unannotated $count
+  set listed {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+      set nets [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+      set nets [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      fail "unparsed line in the annotation report: $name"
+    }
+    set loads 0
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      incr unannotated
+      lappend listed $name
+    }
   }
   if {$unannotated > $unannotated_limit} {
+    puts [join [lrange $listed 0 40] \n]
     fail "$unannotated drivers without full parasitics (limit $unannotated_limit)"
   }
 }

@@ -14,8 +14,11 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Names" visible false
 
   foreach inst [[ord::get_db_block] getInsts] {
-    set type [[$inst getMaster] getType]
-    if {$type ne "BLOCK" && $type ne "CORE_WELLTAP"} {
+    set master [$inst getMaster]
+    set type [$master getType]
+    # Fill and decap would cover the routed core
+    if {$type ni {BLOCK CORE_WELLTAP CORE_SPACER} && ![string match DECAP* [$master getName]]
+        && ![string match FILL* [$master getName]]} {
       gui::highlight_inst [$inst getName] 2
     }
   }

@@ -9,36 +9,40 @@ codeword in the window) and returns 256 corrected hard bits a cycle. It is
 built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 32 fakeram7_64x256 SRAMs and a 32-bit Wishbone register port.
 
-![fecd_slice routed](doc/pictures/fecd_slice_6_final.png)
+![fecd routed](doc/pictures/fecd_6_final.png)
 
-*fecd_slice routed (run 12): the six block SRAMs in two flush columns in
-the south, the logic in the central strip and the northern window, fill
-elsewhere. The tops at placement are in doc/pictures/.*
+*fecd routed (run 14): four hardened slices in a row over their SRAM
+pairs, the input register in the south-west corner beside its pins, the
+input bus running east under the slices, the output stage in the north
+band. Fill is left out. The routed slice and the placed tops are in
+doc/pictures/.*
 
-**Status: not signed off.** The slice is routed to GDS and has had a whole
-`signoff` run; the tops are placed and have their clock trees, and their
-global route does not yet converge. The figures below are from the runs in
-runs/README.rst at the commits they name. RTL freeze is declared at commit
-b179396 (section 9.2 of the specification).
+**Status: not signed off.** The slice and the base top are routed to GDS
+and each has had a whole `signoff` run (S1 and T1); Rev B is routing from
+the same flow and has had no whole run. The figures below are from the
+runs in runs/README.rst at the commits they name. RTL freeze is declared
+at commit b179396 (section 9.2 of the specification).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -48.7 ps WNS, -4,049 ps TNS routed (flow extraction; SRAM clock 240 ps late) | 12, 2f0d0f0 |
-| Hold at FF, slice | >= 0 | -8.4 ps routed (flow extraction) | 12, 2f0d0f0 |
-| Core clock at SS, tops | 1.0 ns | -202 ps after the clock tree (input bus), not routed | 13, 15c3abc |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -48.7 ps WNS, -4,049 ps TNS (SRAM clock 240 ps late) | S1, 15c3abc |
+| Hold, slice | >= 0 at every corner | -6.9 ps at FF | S1, 15c3abc |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -84.7 ps WNS, -4,705 ps TNS (reset synchronizer to counters) | T1, 7b7d703 |
+| Hold, fecd | >= 0 at every corner | -15.0 ps SS, -11.6 ps TT, -14.6 ps FF | T1, 7b7d703 |
+| Flat timing, fecd | setup and hold >= 0 | -84.7 ps setup, -54.0 ps hold at SS | make flat-timing-fecd, 7b7d703 |
+| DRC, LVS, IR drop | clean, 1.5% per level | pass at fecd and fecd_slice | T1, S1 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec |
+| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; T1 |
 | Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19; slice 25 and 19 (open) | M3, eb2cfec |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd passes; slice 25 and 19 (open) | T1; M3, eb2cfec |
 | Slice cells | planned 56,000 (1.5x allowed) | 62,576 at synthesis, 71,372 routed | 12, 2f0d0f0 |
 | SLVT share | <= 28% | 19.8% of slice cells routed | 12, 2f0d0f0 |
 | Slice utilization | 48% on the final layout | 45.0% routed, core 143.2 x 286.7 um (open) | 12, 2f0d0f0 |
 | Channels between slices | <= 15 um base, <= 10 um Rev B | 9.96 um in both (floorplan check) | 08, 21e47d8 |
 | Rev B pins | west, east, south at base coordinates | equal; north pins 12 um lower in order (floorplan check) | 08, 21e47d8 |
-| Static IR drop | 1.5% per level | slice passes the sign-off ir check; tops not run | S1, 15c3abc |
 
 ## Closed and open
 
@@ -50,31 +54,33 @@ Closed in this state of the repository:
 - Full-size RTL of both levels (rtl/), frozen at b179396.
 - Self-checking top-level testbench with twelve runs at every level (tb/),
   all passing; coverage above 90% and in CI.
-- Slice flow to GDS: clock tree with the SRAMs on the register tree, routing
-  on M2 to M5 with no violation, fill, GDS, and views written from the
-  routed database one corner a session (`make fecd_slice-views`).
+- Slice flow to GDS, views written from the routed database one corner a
+  session (`make fecd_slice-views`), and a scripted ECO stage
+  (`make fecd_slice-eco`, run E1, not taken into use).
+- Base top to GDS: input bus from the south-west corner, own clock trunk
+  balanced against the slices, routing on M2 to M7 with no violation, fill
+  and a GDS that holds the slices' (runs/05-tops-route.rst).
+- Whole `signoff` runs of the slice (S1) and the base top (T1), with the
+  run's figures in runs/signoff.csv.
 - Own checks, each seen failing on a bad input: scan shift simulation
-  through every chain (`make scan-sim-LEVEL`), four-state reset simulation
-  in Icarus (`make xsim`, which found STATUS.busy unknown after reset, now
-  fixed), flat timing across the hierarchy (`make flat-timing-TOP`), and the
-  floorplan check on the routed layout with utilization, channels, SLVT
-  share and Rev B pins (`make check-final-LEVEL`).
-- `make signoff` (every level to GDS, the sign-off command and the own
-  checks) and `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and
-  SDC of each level).
+  through every chain (`make scan-sim-LEVEL`, all 20 chains of the routed
+  base), four-state reset simulation in Icarus (`make xsim`), flat timing
+  across the hierarchy (`make flat-timing-TOP`, run on the routed base),
+  and the floorplan check (`make check-final-LEVEL`).
+- `make signoff` and `make handoff`.
 
 Open (each in signoff/pending with its figure):
-- Slice timing after routing, from the SRAM clock arriving 240 ps after the
-  registers that read it (runs/04-slice-route.rst gives the fix).
-- Slice utilization 45.0% against 48%: a core of 138.7 x 277.4 um gives
-  48% with the same content.
-- Slice mutants 25 of 30 (26 needed); the five survivors have no effect at
-  any port and point at two pieces of logic that do nothing.
-- Tops: global route converges too slowly in the west strip, where the
-  1,024-bit input register sits; setup after the clock tree is -202 ps on
-  the input bus. No top has been routed, so neither top has a GDS or a
-  whole `signoff` run, and flat timing and the tops' scan simulation on a
-  routed layout have not run.
+- Slice timing from the SRAM clock arriving 240 ps after the registers that
+  read it; the ECO of run E1 fixed the clocks before routing but lost it in
+  routing (runs/06-slice-eco.rst).
+- Slice `rtl` check: synthesis folds four table lookups' registers into
+  ROM read ports. -nordff passes the check on a resynthesized slice (run
+  R1); the routed slice takes it in its next run.
+- Slice utilization 45.0% against 48%; slice mutants 25 of 30.
+- Base top: setup -84.7 ps, hold -15 ps, 374 slew misses and port register
+  skew of 80 ps after routing, with no repair after detailed routing yet.
+- Rev B: no whole `signoff` run and no views; the base top's views are
+  written (`make fecd-views`).
 
 ## Building and testing
 
