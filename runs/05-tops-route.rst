@@ -139,8 +139,14 @@ with loads:
 
    fecd  func  slow   -84.7   -22222.6   -54.0    -160.5   0   638.8  FAIL setup, hold
    fecd  func  fast   202.4        0.0   -32.8   -7995.3   0   398.8  FAIL hold
+   fecd  shift slow  4362.2        0.0   -54.0    -160.5   0       -  FAIL hold
+   fecd  shift fast  4755.9        0.0   -32.8   -7995.3   0       -  FAIL hold
 
 The flat setup TNS counts the slices' own misses as well. The flat hold
 miss at the slow corner is on the top's scan_in ports in func mode, whose
-input delay the flat script counts from a register inside a slice. The
-shift mode was not timed flat in this state.
+input delay the flat script counts from a register inside a slice.
+
+``make flat-timing-selftest`` still fails on each of its bad inputs (a
+short period, loosened constraints, a missing SPEF, a missing slice). No
+self-test feeds it a partly annotated SPEF, so the new count of drivers
+with loads has been seen to pass, never to fail.
