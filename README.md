@@ -102,8 +102,9 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. CI
-takes about 30 minutes, over its aim of 20, mostly the mutants with
-coverage and the slice's placement.
+took 36 minutes on a clean clone of fa04b03 with 4 threads (9 steps
+passed), over its aim of 20, mostly the mutants with coverage (13
+minutes) and the slice's placement (16 minutes).
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make report-LEVEL REPORT_STAGE=...`
