@@ -150,3 +150,24 @@ input delay the flat script counts from a register inside a slice.
 short period, loosened constraints, a missing SPEF, a missing slice). No
 self-test feeds it a partly annotated SPEF, so the new count of drivers
 with loads has been seen to pass, never to fail.
+
+Rev B
+=====
+
+Rev B, built again from the clock tree with the group buffers, routed with
+no violation and streamed its GDS. The floorplan check on the routed
+layout passes (every west, east and south pin and every macro at the base
+coordinates, the outline 12 um lower) and the scan shift simulation passes
+all 20 chains. Only part of sign-off has run on it (run T3):
+
+::
+
+   FAIL  slack   setup/func/SS: -0.057708 ns ... u_fecd.word_data[879]$_DFF_P_/QN to
+                 u_fecd.g_lane[3].u_deint.lane_data[111]$_DFF_P_/D; 10 of 12402 endpoints miss
+                 hold/func/FF: -0.019722 ns; 36 of 12205 endpoints miss
+   FAIL  clocks  port_skew/func/SS/clk: 0.089724 ns (at most 0.05); slew/func/TT: 272.26 ps
+   FAIL  electrical  slew/func/SS: 394 pins over; worst wire16693/A 0.5797 ns
+   PASS  lvs     7 of 7 items passed, 742 s
+
+drc, the bench, mutants, coverage and the other checks were not run on Rev
+B in this state.

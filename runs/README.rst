@@ -37,7 +37,7 @@ utilization counts cells, taps and macros over the core.
    12    2f0d0f0     fecd_slice  routed     -48.7     -4,049      -8.4      0 (30.8%)   0      9,135        45.0%
    13    15c3abc     fecd        clock tree -202      -151,205    +15.0     not conv.   -      -            -
    14    7b7d703     fecd        routed     -84.7     -4,705      -15.0     0 (9.3%)    0      (note 7)     70%
-   14    7b7d703     fecd_revb   global     (note 8)  -565        -28.9     0 (10.0%)   -      (note 7)     -
+   14    7b7d703     fecd_revb   routed     -57.7     -225        -19.7     0 (10.0%)   0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -51,8 +51,8 @@ flow's extraction of the routed slice; run 13's is after the clock tree,
 and its global route did not converge (runs/04-slice-route.rst). Note 7:
 run 14's fecd has 185,253 um2 of design area with macros and slices. Its
 timing is sign-off's (run T1), and its hold is the worst of the three
-corners (-15.0 ps at SS). Note 8: Rev B at global route from the flow's
-report, before its detailed routing (runs/05-tops-route.rst).
+corners (-15.0 ps at SS). Rev B's timing is sign-off's (run T3), hold the
+worst of the three corners (-19.7 ps at FF).
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -88,6 +88,9 @@ The testbench and mutant runs are recorded in the same way.
                                                           them); structure, slack, clocks,
                                                           electrical, levels fail
    T2    7b7d703     signoff fecd --only structure        PASS with the reserved register bits listed
+   T3    7b7d703     signoff fecd_revb --only slack,      FAIL: lvs passes; setup -57.7 ps, hold
+                     clocks,electrical,lvs                -19.7 ps, port skew 90 ps, clock slew
+                                                          272 ps, 394 slew pins at SS
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -18,8 +18,8 @@ band. Fill is left out. The routed slice and the placed tops are in
 doc/pictures/.*
 
 **Status: not signed off.** The slice and the base top are routed to GDS
-and each has had a whole `signoff` run (S1 and T1); Rev B is routing from
-the same flow and has had no whole run. The figures below are from the
+and each has had a whole `signoff` run (S1 and T1). Rev B is routed to
+GDS from the same flow and has had a partial run (T3), not a whole one. The figures below are from the
 runs in runs/README.rst at the commits they name. RTL freeze is declared
 at commit b179396 (section 9.2 of the specification).
 
@@ -32,7 +32,8 @@ at commit b179396 (section 9.2 of the specification).
 | Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -84.7 ps WNS, -4,705 ps TNS (reset synchronizer to counters) | T1, 7b7d703 |
 | Hold, fecd | >= 0 at every corner | -15.0 ps SS, -11.6 ps TT, -14.6 ps FF | T1, 7b7d703 |
 | Flat timing, fecd | setup and hold >= 0 | -84.7 ps setup, -54.0 ps hold at SS | make flat-timing-fecd, 7b7d703 |
-| DRC, LVS, IR drop | clean, 1.5% per level | pass at fecd and fecd_slice | T1, S1 |
+| Core clock at SS, fecd_revb | 1.0 ns | -57.7 ps WNS; hold -19.7 ps at FF (partial run) | T3, 7b7d703 |
+| DRC, LVS, IR drop | clean, 1.5% per level | pass at fecd and fecd_slice; LVS passes at fecd_revb, DRC and IR not run there | T1, S1, T3 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
 | Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; T1 |
@@ -42,7 +43,7 @@ at commit b179396 (section 9.2 of the specification).
 | SLVT share | <= 28% | 19.8% of slice cells routed | 12, 2f0d0f0 |
 | Slice utilization | 48% on the final layout | 45.0% routed, core 143.2 x 286.7 um (open) | 12, 2f0d0f0 |
 | Channels between slices | <= 15 um base, <= 10 um Rev B | 9.96 um in both (floorplan check) | 08, 21e47d8 |
-| Rev B pins | west, east, south at base coordinates | equal; north pins 12 um lower in order (floorplan check) | 08, 21e47d8 |
+| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | 14, 7b7d703 |
 
 ## Closed and open
 
@@ -79,7 +80,9 @@ Open (each in signoff/pending with its figure):
 - Slice utilization 45.0% against 48%; slice mutants 25 of 30.
 - Base top: setup -84.7 ps, hold -15 ps, 374 slew misses and port register
   skew of 80 ps after routing, with no repair after detailed routing yet.
-- Rev B: no whole `signoff` run and no views; the base top's views are
+- Rev B: routed to GDS, floorplan check and scan simulation pass, but no
+  whole `signoff` run and no views; its partial run T3 misses setup by
+  57.7 ps, hold by 19.7 ps, port skew and slew. The base top's views are
   written (`make fecd-views`).
 
 ## Building and testing
