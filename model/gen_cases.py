@@ -226,11 +226,31 @@ def build_directed(words, rng):
     e(0, 15, 20, 20)
     e(0, 15, 20, 6)
 
+    # lane 0: P1 double step with its second flip at column 15, read at
+    # period 14, step 40
+    # (11,40) = {i, E, X} with i = B(12)[40][50] at rel 0. X = B(11)[39][40]
+    # is flipped by P1 from (10,39) = {X, Z} once P2 has cleared Z with
+    # (11,10), which makes the P2 read of (11,40) in period 13 stale. P1
+    # then flips i and E, and E must reach P2's entry (12,15) = {E, k},
+    # which reads clean in P1 once P2 has cleared k with (13,5).
+    e(0, 11, 39, 40)                  # X
+    e(0, 11, 39, 10)                  # Z
+    e(0, 12, 40, 50, rel=0)           # i
+    e(0, 12, 40, 15)                  # E
+    e(0, 13, 15, 5)                   # k
+
     # lane 1: P2 step 63, right half; the step-0 read it updates is stale
     # (2,63) = {E, b}; (1,40) = {b, b2}; (2,10) = {b2}
     e(1, 3, 63, 0)
     e(1, 2, 40, 63)
     e(1, 2, 40, 10)
+
+    # lane 1: the same at column 8, read at period 6, whose flip reaches
+    # completing entry (5,8) in the bank shift and must leave it clean in P2
+    # (4,63) = {E, b}; (3,40) = {b, b2}; (4,10) = {b2}
+    e(1, 5, 63, 8)
+    e(1, 4, 40, 63)
+    e(1, 4, 40, 10)
 
     # lane 1: P1 step 63, left half, whose crossing pair has left
     # (8,63) = {E, f}; (7,30) = {E, d1}; (8,45) = {d1, d2}; (9,6) = {d2}
@@ -426,6 +446,22 @@ def check_directed(case, result):
            "collided %s, grants %s" % (r["collided"] if r else None,
                                        r["grants"] if r else None))
 
+    before = grant_of(traces[0], 13, 40)
+    r = grant_of(traces[0], 14, 40)
+    d = read_of(r, 1)
+    later = [read for read in reads_of(traces[0], 12, 15) if read[0] == 15]
+    ok = (before is not None and 0 in before["cancelled"]
+          and d is not None and d[1:3] == (11, 40)
+          and d[4] == (ROWS + 50, ROWS + 15)
+          and {(12, 40, 50), (12, 40, 15)} <= set(r["grants"])
+          and len(later) == 1 and later[0][3] == 0)
+    expect("P1 double step into a P2 entry", 0, 14, 40, ok,
+           "P2 read cancelled %s, decoder 1 read %s flips %s, (12,15) P1"
+           " read syndrome %s"
+           % (before["cancelled"] if before else None,
+              d[1:3] if d else None, d[4] if d else None,
+              later[0][3] if later else None))
+
     # lane 1
     step63("P2 step 63 right half", 1, 4, 0, (2, 63), (3, 63, 0))
     r = grant_of(traces[1], 5, 0)
@@ -434,6 +470,11 @@ def check_directed(case, result):
            r is not None and 0 in r["cancelled"] and d[1:3] == (3, 0),
            "decoder 0 read %s, cancelled %s"
            % (d[1:3] if d else None, r["cancelled"] if r else None))
+    step63("P2 step 63 right half, column 8", 1, 6, 0, (4, 63), (5, 63, 8))
+    later = [read for read in reads_of(traces[1], 5, 8) if read[0] == 7]
+    expect("its completing entry in P2", 1, 7, 8,
+           len(later) == 1 and later[0][3] == 0 and later[0][2] == 0,
+           "(5,8) P2 read syndrome %s" % (later[0][3] if later else None))
     step63("P1 step 63 left half, pair left", 1, 11, 1, (8, 63),
            (8, 30, 63))
     step63("P0 step 63 right half", 1, 18, 2, (14, 63), (15, 63, 3))
@@ -780,7 +821,8 @@ def case_directed():
                " draining block, stale cancel with collision, plain collision,"
                " full flip queue, tied minima, used flag, flip at a completing"
                " index as its row arrives, double error at the level, P0 flip"
-               " at the index of a P1 entry, four-error square",
+               " at the index of a P1 entry, four-error square, P1 double step"
+               " into a P2 entry, P2 step-63 flip into a completing entry",
                check)
 
 

@@ -14,3 +14,32 @@ fecd,setup_slack_ns,-0.084733
 fecd,synth_cells,11866
 fecd,timed_endpoints,25456
 fecd,wire_length_um,921863
+fecd_revb,bench_latency_cycles,473
+fecd_revb,bench_throughput_gbps,230.4
+fecd_revb,cell_area_um2,4725.25
+fecd_revb,core_area_um2,257252
+fecd_revb,die_area_um2,259620
+fecd_revb,excepted_endpoints,820
+fecd_revb,exceptions,14
+fecd_revb,hold_slack_ns,-0.019722
+fecd_revb,max_delays_ns,11
+fecd_revb,period_ns,1
+fecd_revb,power_mw,284.97
+fecd_revb,setup_slack_ns,-0.057708
+fecd_revb,synth_cells,12063
+fecd_revb,timed_endpoints,25460
+fecd_revb,wire_length_um,905595
+fecd_slice,bench_latency_cycles,473
+fecd_slice,bench_throughput_gbps,230.4
+fecd_slice,cell_area_um2,9019
+fecd_slice,core_area_um2,41063.5
+fecd_slice,die_area_um2,41996.8
+fecd_slice,excepted_endpoints,0
+fecd_slice,exceptions,2
+fecd_slice,hold_slack_ns,-0.006943
+fecd_slice,period_ns,1
+fecd_slice,power_mw,52.6751
+fecd_slice,setup_slack_ns,-0.048696
+fecd_slice,synth_cells,62570
+fecd_slice,timed_endpoints,30886
+fecd_slice,wire_length_um,662983
