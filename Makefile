@@ -20,6 +20,12 @@ orfs           = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                    SLICE_RESULTS=$(call results,fecd_slice) \
                    $(if $(FECD_RTL),FECD_RTL=$(FECD_RTL))
 results        = $(BUILD)/$(1)/results/asap7/$(1)/base
+# The signed-off layout: the ECO variant of the levels in ECO_LEVELS, else
+# the flow's own final stage. Stage $(2) of level $(1) is read from there
+# when it is 6_final.
+ECO_LEVELS    ?= fecd
+final          = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
+stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
 .PHONY: all synth floorplan place abstract early check $(LEVELS)
 all: place
@@ -56,10 +62,11 @@ $(1)-finish: $(2)
 	$$(call orfs,$(1)) finish
 
 $(1)-views: $(1)-finish
-	$$(MAKE) $(call results,$(1))/$(1).lef
+	$$(MAKE) $(call final,$(1))/$(1).lef
 
-$(call results,$(1))/$(1).lef: $(call results,$(1))/6_final.odb
-	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
+$(call final,$(1))/$(1).lef: $(call final,$(1))/6_final.odb
+	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),FLOW_VARIANT=eco) \
+	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$$(corner) ABSTRACT_CORNER=$$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 endef
 $(eval $(call level_rules,fecd_slice,))
@@ -93,6 +100,43 @@ $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
 # ------------------------------------------------------------------------------
+# Top ECO
+# ------------------------------------------------------------------------------
+
+# Clock, slew and timing ECO on each routed top, written as the flow variant
+# eco: port register branches balanced, slow clock leaves split, repair with
+# the extracted parasitics, and only the changed nets routed again
+ECO_PORT_SKEW_PS     ?= 50
+ECO_BRANCH_MARGIN_PS ?= 10
+ECO_CLOCK_SLEW_PS    ?= 45
+ECO_CLOCK_SPAN_UM    ?= 25
+ECO_NEIGHBOUR_UM     ?= 1
+ECO_REPEATER_CELL    ?= BUFx6f_ASAP7_75t_R
+ECO_SETUP_MARGIN     ?= 25
+eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
+top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
+                 ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
+                 ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
+                 SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+
+define top_eco_rules
+.PHONY: $(1)-eco
+$(1)-eco: $(call eco_results,$(1))/6_final.gds
+
+$(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl
+	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	  ECO_SOURCE=$(call results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco_vars)
+
+$(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+
+$(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/6_final.gds
+	test -f $$@
+endef
+$(foreach top,$(TOPS),$(eval $(call top_eco_rules,$(top))))
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -101,7 +145,7 @@ HANDOFF        = $(CURDIR)/build/handoff
 .PHONY: handoff
 handoff: $(addsuffix -views,$(LEVELS))
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef $(level).lef \
+	  cp $(addprefix $(call final,$(level))/,6_final.gds 6_final.v 6_final.spef $(level).lef \
 	    $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib) $(HANDOFF)/$(level)/ && \
 	  cp $(if $(filter fecd_slice,$(level)),constraints/fecd_slice_*.sdc,constraints/fecd_func.sdc constraints/fecd_shift.sdc) \
 	    $(HANDOFF)/$(level)/ &&) true
@@ -155,8 +199,8 @@ check-selftest:
 .PHONY: check-final-fecd_slice check-final-fecd check-final-fecd_revb
 check-final-fecd_slice check-final-fecd check-final-fecd_revb: check-final-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_FINAL=1 \
-	  CHECK_ODB=$(call results,$*)/6_final.odb RUN_LOG_NAME_STEM=check_final \
-	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call results,fecd)/6_final.odb)
+	  CHECK_ODB=$(call final,$*)/6_final.odb RUN_LOG_NAME_STEM=check_final \
+	  $(if $(filter fecd_revb,$*),REFERENCE_ODB=$(call final,fecd)/6_final.odb)
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -180,10 +224,10 @@ flat_libs_slow = $(call flat_orfs_list,WC_NLDM_LIB_FILES)
 flat_libs_fast = $(call flat_orfs_list,BC_NLDM_LIB_FILES)
 
 # The flow's netlist where it wrote one, else one written here from the database
-flat_netlist   = $(or $(wildcard $(call results,$(1))/$(FLAT_STAGE).v),$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v)
+flat_netlist   = $(or $(wildcard $(call stage_dir,$(1),$(FLAT_STAGE))/$(FLAT_STAGE).v),$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v)
 
 define flat_netlist_rule
-$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v: $(call results,$(1))/$(FLAT_STAGE).odb
+$(FLAT_DIR)/netlist/$(1)_$(FLAT_STAGE).v: $(call stage_dir,$(1),$(FLAT_STAGE))/$(FLAT_STAGE).odb
 	mkdir -p $$(@D)
 	NETLIST_ODB=$$< NETLIST_V=$$@ openroad -no_init -exit -no_splash -threads 2 \
 	  scripts/write_netlist.tcl > $$@.log 2>&1
@@ -194,8 +238,8 @@ $(foreach level,$(LEVELS),$(eval $(call flat_netlist_rule,$(level))))
 flat_session   = env FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_OUT=$(5) \
                    FLAT_TOP_NETLIST=$(call flat_netlist,$(1)) \
                    FLAT_SLICE_NETLIST=$(call flat_netlist,fecd_slice) \
-                   FLAT_TOP_SPEF=$(call results,$(1))/$(FLAT_STAGE).spef \
-                   FLAT_SLICE_SPEF=$(call results,fecd_slice)/$(FLAT_STAGE).spef \
+                   FLAT_TOP_SPEF=$(call stage_dir,$(1),$(FLAT_STAGE))/$(FLAT_STAGE).spef \
+                   FLAT_SLICE_SPEF=$(call stage_dir,fecd_slice,$(FLAT_STAGE))/$(FLAT_STAGE).spef \
                    FLAT_LIBS='$(flat_libs_$(3))' FLAT_NO_SPEF=$(FLAT_NO_SPEF) $(6) \
                    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(5).log 2>&1
 
@@ -328,8 +372,8 @@ xsim-selftest:
 # SCAN_ODB replaces the level's database, SCAN_SLICE_ODB the slice's, whose
 # netlist the tops shift through
 SCAN_STAGE     ?= 6_final
-SCAN_SLICE_ODB ?= $(call results,fecd_slice)/$(SCAN_STAGE).odb
-scan_odb        = $(or $(SCAN_ODB),$(call results,$(1))/$(SCAN_STAGE).odb)
+SCAN_SLICE_ODB ?= $(call stage_dir,fecd_slice,$(SCAN_STAGE))/$(SCAN_STAGE).odb
+scan_odb        = $(or $(SCAN_ODB),$(call stage_dir,$(1),$(SCAN_STAGE))/$(SCAN_STAGE).odb)
 
 .PHONY: scan-sim scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb scan-sim-selftest
 scan-sim: scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb
@@ -352,7 +396,7 @@ PICTURE_STAGE ?= 6_final
 pictures:
 	mkdir -p doc/pictures
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen \
-	  PICTURE_ODB=$(call results,$(level))/$(PICTURE_STAGE).odb PICTURE_PNG=doc/pictures/$(level)_$(PICTURE_STAGE).png \
+	  PICTURE_ODB=$(call stage_dir,$(level),$(PICTURE_STAGE))/$(PICTURE_STAGE).odb PICTURE_PNG=doc/pictures/$(level)_$(PICTURE_STAGE).png \
 	  openroad -no_init -exit scripts/layout_picture.tcl && \
 	  convert doc/pictures/$(level)_$(PICTURE_STAGE).png -resize '800x800>' -colors 64 doc/pictures/$(level)_$(PICTURE_STAGE).png &&) true
 

@@ -438,6 +438,16 @@ Such registers get a buffer for each group of 16 and a root buffer beside
 the gate. The SRAM pairs hang on the nearest leaf of their lane's register
 tree, never on a slice's clock net.
 
+After routing, an ECO stage on each top works from the extracted
+parasitics. The branches that hold port registers are delayed by further
+BUFx2 stages until their mean arrival lies within 10 ps of the latest such
+branch, because the branches were balanced on estimated wires and the
+routed output branch arrived 80 ps early. A clock net whose sinks see an
+edge slower than 45 ps at the slow corner is split into groups no wider
+than 25 um, each with a BUFx12 at its centre, or gets one buffer beside a
+distant group. This mends the Wishbone register tree, whose leaves spread
+over 80 um.
+
 5.2 Resets
 ----------
 
@@ -649,13 +659,39 @@ errors of 2.7e-5 with three decoders and 1.9e-5 with four.
 The RTL is frozen at b179396, after the four-state reset simulation led to
 the last change (STATUS.busy known from the first register cycle of a
 reset). A later RTL change needs a reason from a report, a review or a
-failing test. Three such reasons stand open. The mutant runs found two
-pieces of slice logic without effect at any port: the disarm of a bank 0
-entry by P0's own write, which nothing reads before the next shift, and
-the reliability bits of the block SRAMs' row-update writes, which are
-never read back. The two low bits of pending_nonzero in the window are
-never read either, because only the role-0 decoder is counted, so
-uncorrected_count[1] stays 0.
+failing test. Such reasons stand open. The mutant runs found five pieces
+of slice logic without effect at any port, so no test can catch a mutant
+in them:
+
+- the disarm of a bank 0 entry by P0's own write, which nothing reads
+  before the next shift;
+- the reliability bits of the block SRAMs, in the loading writes as in the
+  row-update writes, which are never read back;
+- bit 5 of the drain's column compare, because an entry still queued at
+  the drain was read at step 46 or later, so its column is always 46 to
+  63;
+- the step term of a queue entry's clock-gate enable, because an early
+  write puts the same values into free slots that the next step writes;
+- the restart term of a block's row-update enable, because a restart
+  clears the loaded flags and every block is written again before it is
+  read.
+
+The two low bits of pending_nonzero in the window are never read either,
+because only the role-0 decoder is counted, so uncorrected_count[1] stays
+0. In Rev B's draw, a stuck bit of the window's pending_collide register
+only adds a crossing write into an entry that P0 has just read and that the
+next shift overwrites, and a lost reset of lane 0's lane_valid only writes
+and reads SRAM address 0 during reset, before word 0 rewrites it.
+
+A mutant that leaves the reset synchronizer's first stage without reset
+brings the core out of reset one clk cycle early. The Interface
+Specification gives only an upper bound for the reload after a reset, so
+no test can tell the two apart. Reading the register side also shows a
+window that the Interface Specification does not allow for: the register
+side sees the core's reset through a two-flop synchronizer, so a command
+written in the first one or two wb_clk_i cycles of a reset is issued to a
+core in reset and lost. The specification or the RTL must close that
+window.
 
 The slice's sign-off run also reports registers whose next states differ
 from the RTL. This is a synthesis effect and no RTL fault. Yosys folds the

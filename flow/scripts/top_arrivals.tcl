@@ -129,8 +129,11 @@ foreach corner $::env(CORNERS) {
 
 # Mean, earliest and latest clock arrival of every branch at every corner, a
 # slice's counted at its registers
+# An empty parasitics argument keeps the parasitics already loaded.
 proc measure_branches {parasitics} {
-  estimate_parasitics $parasitics
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   sta::worst_slack_cmd max
   set found {}
   dict for {region heads} $::top_branches {

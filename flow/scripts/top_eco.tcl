@@ -1,0 +1,513 @@
+# ==============================================================================
+# top_eco.tcl: clock and timing ECO on a routed top
+# ==============================================================================
+#
+# Reads the routed database with the extracted parasitics, balances the port
+# registers' clock branches, splits clock leaves whose edge is too slow,
+# repairs slew, setup and hold, and routes only the changed nets. The global
+# router is not started before the edits: the setup repair then reads its
+# routes and stops where a detailed pin lies off them (GRT-0703).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ------------------------------------------------------------------------------
+# Routed database, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+set source $::env(ECO_SOURCE)
+read_db $source.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+set ::clock_tree_built 1
+read_sdc $::env(FECD_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+# The estimate goes first, so that nets the ECO changes are estimated again
+# while the extracted parasitics hold for the rest
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source.spef
+}
+
+source $::env(FECD_SCRIPTS)/top_arrivals.tcl
+
+proc eco_timing {step} {
+  puts "eco: timing after $step"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %-5s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  puts "eco: [sta::max_slew_violation_count] slew violations"
+}
+eco_timing "loading"
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
+
+# ------------------------------------------------------------------------------
+# Netlist bookkeeping
+# ------------------------------------------------------------------------------
+
+proc eco_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Placement and connections before the ECO
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+
+proc eco_changed_nets {} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $::nets_before $name] ||
+        [dict get $::nets_before $name] ne [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Changed nets lose their extracted parasitics and are estimated
+proc eco_estimate_changed {} {
+  set changed [eco_changed_nets]
+  foreach net $changed {
+    if {![$net isSpecial]} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+  sta::delays_invalid
+  return [llength $changed]
+}
+
+# ------------------------------------------------------------------------------
+# Port register branches
+# ------------------------------------------------------------------------------
+
+# Port registers of clk: the first register behind each data input and the
+# last register ahead of each output
+set port_inputs [get_ports -filter "direction == input" {in_*}]
+set port_outputs [get_ports {out_* st_*}]
+set port_registers {}
+foreach pin [get_pins -quiet [get_fanout -from $port_inputs -endpoints_only -flat]] {
+  dict set port_registers [sta::sta_to_db_inst [get_cells -of $pin]] 1
+}
+foreach pin [get_pins -quiet [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  if {[get_property $pin direction] eq "input"} {
+    dict set port_registers [sta::sta_to_db_inst [get_cells -of $pin]] 1
+  }
+}
+set balance_corner [lindex $::env(CORNERS) 0]
+
+# Arrival of each branch's port registers at the first corner
+proc eco_branch_ports {} {
+  # Arrivals are read from the search, which a slack query brings up to date
+  sta::worst_slack_cmd max
+  set found {}
+  dict for {region heads} $::top_branches {
+    foreach inst [branch_registers $heads] {
+      if {[dict exists $::port_registers $inst]} {
+        set arrival [clock_arrival [dict get $::top_register_pins $inst]]
+        if {[dict exists $arrival $::balance_corner]} {
+          dict lappend found $region [dict get $arrival $::balance_corner]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_port_report {label} {
+  set all {}
+  dict for {region times} [eco_branch_ports] {
+    lappend all {*}$times
+    puts [format "eco: %s: branch %-10s %4d port registers, mean %6.1f ps (%6.1f to %6.1f)" $label $region \
+      [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set centre [mean $all]
+  set over [llength [lmap time $all { if {abs($time - $centre) > $::env(ECO_PORT_SKEW_PS)} {set time} else continue }]]
+  puts [format "eco: %s: %d port registers, mean %.1f ps, %.1f to %.1f, %d beyond %s ps of the mean" $label \
+    [llength $all] $centre [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $over $::env(ECO_PORT_SKEW_PS)]
+  return $centre
+}
+
+# Every branch whose port registers stand early of the latest branch by more
+# than the margin gets delay stages in front of its heads, as the tree step
+# delays every branch to the latest, until it lies within the margin. The
+# margin is kept short of the port skew limit, and every stage delays the
+# hold of the paths into the branch.
+set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
+set stage_delay $::env(TOP_CLOCK_STAGE_PS)
+set gains {}
+eco_port_report "before"
+for {set round 1} {$round <= 4} {incr round} {
+  set branches [eco_branch_ports]
+  set target [tcl::mathfunc::max {*}[lmap {region times} $branches {mean $times}]]
+  set inserted {}
+  dict for {region times} $branches {
+    set step [expr {[dict exists $gains $region] ? [dict get $gains $region] : $stage_delay}]
+    set deficit [expr {$target - [mean $times]}]
+    if {$deficit <= $::env(ECO_BRANCH_MARGIN_PS)} {
+      continue
+    }
+    set stages [expr {int(ceil(($deficit - $::env(ECO_BRANCH_MARGIN_PS)) / $step))}]
+    foreach head [dict get $::top_branches $region] {
+      lassign [$head getLocation] x y
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $head A] -buffer_name clkdelay_eco_$region \
+          -net_name clkdelay_eco_${region}_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      }
+    }
+    dict set inserted $region [list $stages [mean $times]]
+    puts [format "eco: round %d: branch %s %.1f ps early of %.1f ps, %d stages added" $round $region $deficit \
+      $target $stages]
+  }
+  if {[dict size $inserted] == 0} {
+    break
+  }
+  puts "eco: [eco_estimate_changed] changed nets estimated"
+  set branches [eco_branch_ports]
+  dict for {region entry} $inserted {
+    lassign $entry stages before
+    set gain [expr {([mean [dict get $branches $region]] - $before) / $stages}]
+    if {$gain > 1.0} {
+      dict set gains $region $gain
+    }
+  }
+}
+eco_port_report "after"
+
+# ------------------------------------------------------------------------------
+# Slow clock leaves
+# ------------------------------------------------------------------------------
+
+# A clock net whose sinks see an edge slower than the bound at the first
+# corner is split: its sinks are halved along the longer side of their box
+# until each group spans at most the given length, and each group gets a
+# clock buffer at its centre.
+set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
+set slew_bound [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]
+set span_bound [expr {$::env(ECO_CLOCK_SPAN_UM) * $units}]
+
+proc eco_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $dx + $dy <= $::span_bound} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]]] [eco_groups [lrange $sorted $half end]]]
+}
+
+set slow_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] * 1e-12 > $slew_bound} {
+    dict set slow_nets [[sta::sta_to_db_pin $pin] getNet] 1
+  }
+}
+set split 0
+foreach net [dict keys $slow_nets] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups [eco_groups $sinks]
+  if {[llength $groups] < 2} {
+    # One group far from its driver gets one buffer at its centre
+    lassign [[eco_driver $net] getAvgXY] ok dx dy
+    set x [mean [lmap sink $sinks {lindex $sink 0}]]
+    set y [mean [lmap sink $sinks {lindex $sink 1}]]
+    if {abs($x - $dx) + abs($y - $dy) <= $span_bound} {
+      puts "eco: clock net [$net getName] with [llength $sinks] sinks lies near its driver, left as it is"
+      continue
+    }
+  }
+  foreach group $groups {
+    set x [mean [lmap sink $group {lindex $sink 0}]]
+    set y [mean [lmap sink $group {lindex $sink 1}]]
+    set pins [lmap sink $group {eco_sta_pin [lindex $sink 2]}]
+    set buffer [insert_buffer -buffer_cell $clock_cell -load_pins $pins -buffer_name clkleaf_eco \
+      -net_name clkleaf_eco_net -location [list [expr {$x / $units}] [expr {$y / $units}]]]
+    [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+  }
+  puts "eco: clock net [$net getName]: [llength $sinks] sinks in [llength $groups] groups"
+  incr split
+}
+puts "eco: $split slow clock nets split, [eco_estimate_changed] changed nets estimated"
+report_branches ""
+eco_timing "clock"
+report_checks -path_delay min -fields {slew cap} -digits 1 -group_path_count 3
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design_helper
+eco_timing "repair_design"
+
+# ------------------------------------------------------------------------------
+# Remaining slew misses
+# ------------------------------------------------------------------------------
+
+# repair_design leaves misses on nets that the extracted wires make slower
+# than its estimate, and on nets held constant in mode func (scan enable).
+# An overloaded driver gets a buffer beside it for all its loads; a net with
+# many loads is split into groups with a buffer at each centre; a late load
+# on a long wire gets a repeater halfway along.
+set repeater_cell $::env(ECO_REPEATER_CELL)
+proc eco_slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 4 }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+set slow_nets {}
+foreach name [eco_slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [eco_driver $net] eq "NULL"} {
+    continue
+  }
+  dict lappend slow_nets $net $iterm
+}
+set repeaters 0
+dict for {net iterms} $slow_nets {
+  set driver [eco_driver $net]
+  lassign [$driver getAvgXY] ok dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[lsearch -exact $iterms $driver] >= 0} {
+    set groups [list $sinks]
+    set places [list [list $dx $dy]]
+  } elseif {[llength $sinks] > 4} {
+    set groups [eco_groups $sinks]
+    set places [lmap group $groups {list [mean [lmap sink $group {lindex $sink 0}]] [mean [lmap sink $group {lindex $sink 1}]]}]
+  } else {
+    set groups {}
+    set places {}
+    foreach sink $sinks {
+      if {[lsearch -exact $iterms [lindex $sink 2]] >= 0} {
+        lappend groups [list $sink]
+        lappend places [list [expr {($dx + [lindex $sink 0]) / 2.0}] [expr {($dy + [lindex $sink 1]) / 2.0}]]
+      }
+    }
+  }
+  foreach group $groups place $places {
+    lassign $place x y
+    insert_buffer -buffer_cell $repeater_cell -load_pins [lmap sink $group {eco_sta_pin [lindex $sink 2]}] \
+      -buffer_name slew_eco -net_name slew_eco_net -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    incr repeaters
+  }
+}
+puts "eco: [dict size $slow_nets] nets with slew misses, $repeaters buffers, [eco_estimate_changed] changed nets estimated"
+repair_design_helper
+eco_timing "slew buffers"
+
+repair_timing_helper -setup
+eco_timing "setup repair"
+
+repair_timing_helper -hold
+eco_timing "hold repair"
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_estimate_changed
+eco_timing "placement"
+
+set added 0
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    incr added
+  } elseif {[dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [eco_changed_nets] {
+  dict set touched [$net getName] 1
+}
+set moved_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend moved_insts $name
+  }
+}
+set removed [expr {[dict size $placed_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Every changed net loses its wires. A global route of the whole block gives
+# every net fresh guides; the detailed router keeps the wires of the rest and
+# routes only the nets without them.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set unguided 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "eco: $unguided of [dict size $touched] changed nets without route guides"
+if {$unguided > 0} {
+  error "eco: changed nets without route guides"
+}
+# A new cell beside an untouched pin can leave that pin without access for
+# its old wire, and the router then stops (DRT-1231). The nets of every cell
+# in the same row within the given distance of a new or moved cell are routed
+# again too, and twice that distance on a second try.
+proc eco_neighbour_nets {distance} {
+  set block [ord::get_db_block]
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set bin 5000
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set nets {}
+  foreach name $::moved_insts {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] + 1}]
+    set y1 [expr {[$box yMax] - 1}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1
+              || [[$other getMaster] isBlock]} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+              dict set nets $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
+puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+  exit
+}
+
+source_step_tcl PRE DETAIL_ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed routing stopped ($message), [eco_neighbour_nets [expr {2 * $::env(ECO_NEIGHBOUR_UM)}]] more nets to route again"
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+# ------------------------------------------------------------------------------
+# Fill and write
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
