@@ -38,6 +38,9 @@ utilization counts cells, taps and macros over the core.
    13    15c3abc     fecd        clock tree -202      -151,205    +15.0     not conv.   -      -            -
    14    7b7d703     fecd        routed     -84.7     -4,705      -15.0     0 (9.3%)    0      (note 7)     70%
    14    7b7d703     fecd_revb   routed     -57.7     -225        -19.7     0 (10.0%)   0      -            -
+   15    (note 8)    fecd        ECO        -28.5     -252        +0.8      -           0      -            -
+   16    (note 8)    fecd        ECO        +0.7      0           -14.3     -           0      -            -
+   16    (note 8)    fecd_revb   ECO        stopped   -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -52,7 +55,12 @@ and its global route did not converge (runs/04-slice-route.rst). Note 7:
 run 14's fecd has 185,253 um2 of design area with macros and slices. Its
 timing is sign-off's (run T1), and its hold is the worst of the three
 corners (-15.0 ps at SS). Rev B's timing is sign-off's (run T3), hold the
-worst of the three corners (-19.7 ps at FF).
+worst of the three corners (-19.7 ps at FF). Note 8: runs 15 and 16 are
+rounds of the top ECO on run 14's routed tops (runs/07-top-eco.rst); run
+16 is the state of flow/scripts/top_eco.tcl in the commit that records it,
+run 15 an earlier state of the same script. Their timing is sign-off's
+(runs T5 and T6) and DRC is the router's count. Rev B's run 16 stopped in
+detailed routing on a pin without access and was not finished.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -91,6 +99,22 @@ The testbench and mutant runs are recorded in the same way.
    T3    7b7d703     signoff fecd_revb --only slack,      FAIL: lvs passes; setup -57.7 ps, hold
                      clocks,electrical,lvs                -19.7 ps, port skew 90 ps, clock slew
                                                           272 ps, 394 slew pins at SS
+   T4    09e4287     signoff fecd_revb, whole run,        FAIL: 24 checks pass (drc, lvs, ir, rtl,
+                     --record                             equiv, gatesim, coverage among them);
+                                                          mutants 25 of 30 and levels fail; slack,
+                                                          clocks, electrical open
+   S2    09e4287     signoff fecd_slice, whole run,       as S1, with the figures written to
+                     --record                             runs/signoff.csv
+   M4    c5fcad7     signoff --only lock,design,bench,    fecd_revb PASS 27 of 30 and 19 of 20; fecd
+                     mutants (new directed patterns)      PASS 28 of 30; fecd_slice bench PASS
+   T5    (note 8)    signoff fecd --only slack,clocks,    run 15: hold passes, setup -28.5 ps (17
+                     electrical                           endpoints), port skew 57 ps (2 registers),
+                                                          clock slew passes, 45 slew pins at SS
+   T6    (note 8)    signoff fecd, whole run, --record    run 16: 23 checks pass (lvs, ir, rtl, equiv,
+                                                          gatesim, mutants, coverage among them);
+                                                          slack, clocks, electrical open; drc had
+                                                          not finished at this commit, so the run
+                                                          gave no verdict and wrote no record
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the
