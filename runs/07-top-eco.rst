@@ -106,10 +106,9 @@ The table gives sign-off's figures before and after.
    Flat timing, slow corner     -84.7 / -54.0 ps     not run              -75.4 / -25.3 ps
    ===========================  ===================  ===================  ===================
 
-Run T6 is a whole sign-off run with --record. At the commit that records
-it, every check had reported except DRC, which was still running, so the
-run has no verdict yet and wrote no figures to runs/signoff.csv. The
-reported checks are in runs/reports/fecd_signoff_T6.txt. After the ECO the base top passes the
+Run T6 is a whole sign-off run with --record. It reads OPEN: 25 checks
+pass, DRC and LVS among them, none fails, and slack, clocks, electrical
+and levels are open items (runs/reports/fecd_signoff_T6.txt). After the ECO the base top passes the
 floorplan check (``make check-final-fecd``) and the scan shift simulation
 of all 20 chains (``make scan-sim-fecd``), and its views were written
 again from the ECO's layout.

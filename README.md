@@ -18,9 +18,10 @@ stage in the north band. Fill is left out. The routed slice and the placed
 tops are in doc/pictures/.*
 
 **Status: not signed off.** Every level is routed to GDS and has had a
-whole `signoff` run: the slice (S1, S2), the base top (T1 as routed) and
-Rev B (T4 as routed). The base top's run after the ECO (T6) had passed or
-listed every check but DRC, which had not finished, at this commit. The base top's sign-off
+whole `signoff` run: the slice (S1, S2), the base top (T1 as routed, T6
+after the ECO) and Rev B (T4 as routed). After the ECO the base top's run
+reads OPEN: 25 checks pass and none fails, and slack, clocks, electrical
+and levels are open items. The base top's sign-off
 layout is now the output of the ECO stage (`make fecd-eco`), which meets
 setup at every corner; Rev B's ECO stopped in detailed routing and Rev B
 is signed off from its routed layout. The figures below are from the runs
@@ -38,7 +39,7 @@ at commit b179396 (section 9.2 of the specification).
 | Hold, fecd | >= 0 at every corner | -14.3 ps SS (2 endpoints), -1.0 ps TT, +0.5 ps FF after the ECO | T6, run 16 |
 | Flat timing, fecd | setup and hold >= 0 | -75.4 ps setup, -25.3 ps hold at SS; -30.7 ps hold at FF (slice input paths) | make flat-timing-fecd, run 16 |
 | Core clock at SS, fecd_revb | 1.0 ns | -57.7 ps WNS; hold -19.7 ps at FF | T4, 09e4287 |
-| DRC, LVS, IR drop | clean, 1.5% per level | pass at every level as routed (S1, T1, T4); LVS and IR pass after the ECO, its DRC not finished | T6, run 16 |
+| DRC, LVS, IR drop | clean, 1.5% per level | pass at every level, and at the base top after the ECO | S1, T4, T6 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
 | Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; T1 |
@@ -71,9 +72,8 @@ Closed in this state of the repository:
   split, slew, setup and hold repaired from the extracted parasitics and
   only the changed nets routed again. The base top's sign-off layout, views
   (`make fecd-views`) and own checks now come from it.
-- Whole `signoff` runs at every level (S2, T1, T4), with their figures in
-  runs/signoff.csv. The base top's figures there are from its layout
-  before the ECO (T1).
+- Whole `signoff` runs at every level (S2, T4, T6), with their figures in
+  runs/signoff.csv.
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`, all 20 chains of the base
   top after the ECO), four-state reset simulation in Icarus (`make xsim`),
