@@ -76,3 +76,11 @@ export LAYER_PARASITICS_FILE   = $(FECD_SCRIPTS)/parasitics.tcl
 export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_GLOBAL_ROUTE_TCL    = $(FECD_SCRIPTS)/routing_layers.tcl
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Slowest input edge for which the setup arcs of a view are written, and the
+# max_transition of each timed input (10% of the core period)
+export VIEW_INPUT_SLEW_PS      = 100

@@ -32,16 +32,41 @@ if {[file exists $spef]} {
 
 set corner $::env(ABSTRACT_CORNER)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# write_timing_model takes an ideal edge at every input. The setup arcs are
+# written for the slowest edge the top may deliver, and the same edge becomes
+# each timed input's max_transition, so that the top repairs its drivers to
+# it and its slew checks hold it. The hold arcs keep the ideal edge, which is
+# the safe side for hold.
+set input_slew $::env(VIEW_INPUT_SLEW_PS)
+set_input_transition -max $input_slew [all_inputs -no_clocks]
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+set channel [open $view]
+set text [read $channel]
+close $channel
+set pattern {(\n    pin\("[^"]+"\) \{\n      direction : input;\n)(?=      capacitance : [0-9.]+;\n      timing\(\))}
+set limited [regsub -all $pattern $text "\\1      max_transition : $input_slew;\n" text]
+if {$limited == 0} {
+  error "abstract: no timed input pin in $view"
+}
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "abstract: $limited timed inputs limited to $input_slew ps"
+
 if {$corner eq "slow"} {
+  # The LEF is replaced only when its content changes, since the tops'
+  # stages take its date
   set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-  write_abstract_lef -bloat_occupied_layers $lef
+  set written $lef.new
+  write_abstract_lef -bloat_occupied_layers $written
 
   # Layers left open to the level above lose their blanket obstruction. Only
   # supply straps lie there, and they are pins.
   if {[info exists ::env(ABSTRACT_OPEN_LAYERS)] && $::env(ABSTRACT_OPEN_LAYERS) ne ""} {
-    set channel [open $lef]
+    set channel [open $written]
     set lines [split [read $channel] "\n"]
     close $channel
     set kept {}
@@ -67,9 +92,15 @@ if {$corner eq "slow"} {
     if {$dropped == 0} {
       error "abstract: no obstruction found on $::env(ABSTRACT_OPEN_LAYERS)"
     }
-    set channel [open $lef w]
+    set channel [open $written w]
     puts -nonewline $channel [join $kept "\n"]
     close $channel
     puts "abstract: $dropped obstruction lines on $::env(ABSTRACT_OPEN_LAYERS) removed"
+  }
+  if {[file exists $lef] && [exec cat $lef] eq [exec cat $written]} {
+    file delete $written
+    puts "abstract: $lef unchanged"
+  } else {
+    file rename -force $written $lef
   }
 }
