@@ -470,6 +470,11 @@ location in the physical flow. Clock gates are instances of
 enable, and synchronizers are instances of ``fecd_sync``. Each clock has
 chains of its own, and no chain ends on a synchronizer's first stage.
 
+The function is defined in mode func, with scan_en and test_mode at 0, and
+the testbench holds both there. With test_mode at 1 every clock gate is
+open, so a chain shifts whatever the gates' enables are. The scan shift
+simulation depends on this and is the check of test_mode.
+
 The slice has four chains of 6,845 scan flip-flops in all. Each top has 20
 chains: chains 0 to 15 pass through the slices (slice l, chain k on
 scan_in[4l+k] and scan_out[4l+k]), and chains 16 to 19 hold the top's own

@@ -87,10 +87,10 @@ lib   = { slow = "build/flow/fecd_slice/results/asap7/fecd_slice/base/fecd_slice
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own scan flops are swapped in and stitched by location after synthesis, and the RTL ties their scan outputs low"
+reason = "the top's own scan flops are swapped in and stitched by location after synthesis, and the RTL ties their scan outputs low. The function is defined in mode func, with scan_en and test_mode at 0; test_mode opens the clock gates for shifting, which the scan shift simulation checks"
 
 # ------------------------------------------------------------------------------
 # Crossings

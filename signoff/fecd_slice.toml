@@ -75,10 +75,10 @@ model = ["sim/fakeram7_64x256.sv"]
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low. The function is defined in mode func, with scan_en and test_mode at 0; test_mode opens the clock gates for shifting, which the scan shift simulation checks"
 
 # ------------------------------------------------------------------------------
 # Coverage
