@@ -62,9 +62,11 @@ $(1)-finish: $(2)
 	$$(call orfs,$(1)) finish
 
 $(1)-views: $(1)-finish
-	$$(MAKE) $(call final,$(1))/$(1).lef
+	$$(MAKE) $(call final,$(1))/$(1)_fast.lib
 
-$(call final,$(1))/$(1).lef: $(call final,$(1))/6_final.odb
+# The LEF keeps its date while its content stays, so the fast view, written
+# last, stands for the set
+$(call final,$(1))/$(1)_fast.lib: $(call final,$(1))/6_final.odb flow/scripts/abstract.tcl
 	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),FLOW_VARIANT=eco) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$$(corner) ABSTRACT_CORNER=$$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
@@ -113,17 +115,22 @@ ECO_CLOCK_SPAN_UM    ?= 25
 ECO_NEIGHBOUR_UM     ?= 1
 ECO_REPEATER_CELL    ?= BUFx6f_ASAP7_75t_R
 ECO_SETUP_MARGIN     ?= 25
+ECO_HOLD_MARGIN      ?= 20
+ECO_SLEW_MARGIN      ?= 15
+ECO_CELL_PAD         ?= 1
 eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
                  ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
-                 SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+                 SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+                 SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CELL_PAD=$(ECO_CELL_PAD)
 
 define top_eco_rules
 .PHONY: $(1)-eco
 $(1)-eco: $(call eco_results,$(1))/6_final.gds
 
-$(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl
+$(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl \
+  $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib) constraints/fecd_func.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco_vars)
 
@@ -311,21 +318,30 @@ bench:
 # ------------------------------------------------------------------------------
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on each. A failing step does not stop the rest, and
-# make signoff fails if any step failed or any level is short of SIGNOFF PASS.
-SIGNOFF_STEPS  = fecd_slice-views signoff-fecd_slice check-final-fecd_slice scan-sim-fecd_slice \
-                 fecd-views signoff-fecd check-final-fecd scan-sim-fecd flat-timing-fecd \
-                 fecd_revb-views signoff-fecd_revb check-final-fecd_revb scan-sim-fecd_revb flat-timing-fecd_revb \
-                 xsim handoff
+# project's own scripts on each. The builds run one after another, since the
+# tops take the slice's views. The three sign-off runs and one chain of the
+# own scripts then run side by side, each with its log in build/signoff. A
+# failing step does not stop the rest, and make signoff fails if any step
+# failed or any level is short of SIGNOFF PASS.
+SIGNOFF_BUILDS = fecd_slice-views fecd-views fecd_revb-views
+SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
+                 scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb \
+                 flat-timing-fecd flat-timing-fecd_revb xsim
+SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
+signoff_step   = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+                   && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }; }
+
 .PHONY: signoff signoff-fecd_slice signoff-fecd signoff-fecd_revb
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(foreach step,$(SIGNOFF_BUILDS),$(call signoff_step,$(step));) true
+	@$(foreach level,$(LEVELS),$(call signoff_step,signoff-$(level)) &) \
+	  { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) } & \
+	  wait
+	@$(call signoff_step,handoff)
+	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: `sort $(SIGNOFF_LOGS)/failed | tr '\n' ' '`"; exit 1; fi
+	@echo "signoff: every step passed"
 
 signoff-fecd_slice signoff-fecd signoff-fecd_revb: signoff-%:
 	mkdir -p build/signoff

@@ -157,14 +157,17 @@ proc eco_port_report {label} {
 # than the margin gets delay stages in front of its heads, as the tree step
 # delays every branch to the latest, until it lies within the margin. The
 # margin is kept short of the port skew limit, and every stage delays the
-# hold of the paths into the branch.
+# hold of the paths into the branch. The target is the latest branch as
+# routed. A target taken afresh in each round climbs with any branch that
+# overshoots, and then delays the lane registers that feed the slices.
 set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
 set stage_delay $::env(TOP_CLOCK_STAGE_PS)
 set gains {}
 eco_port_report "before"
+set target [tcl::mathfunc::max {*}[lmap {region times} [eco_branch_ports] {mean $times}]]
+puts [format "eco: branch target %.1f ps" $target]
 for {set round 1} {$round <= 4} {incr round} {
   set branches [eco_branch_ports]
-  set target [tcl::mathfunc::max {*}[lmap {region times} $branches {mean $times}]]
   set inserted {}
   dict for {region times} $branches {
     set step [expr {[dict exists $gains $region] ? [dict get $gains $region] : $stage_delay}]
@@ -206,7 +209,10 @@ eco_port_report "after"
 # A clock net whose sinks see an edge slower than the bound at the first
 # corner is split: its sinks are halved along the longer side of their box
 # until each group spans at most the given length, and each group gets a
-# clock buffer at its centre.
+# clock buffer at its centre. Where the net's driver is a buffer, the group
+# nearest it stays on it and the new buffers hang beside it on its input net,
+# so that no sink gains a stage. An extra stage made the input register's
+# late end 60 ps from the mean (run T6).
 set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
 set slew_bound [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]
 set span_bound [expr {$::env(ECO_CLOCK_SPAN_UM) * $units}]
@@ -254,15 +260,34 @@ foreach net [dict keys $slow_nets] {
       continue
     }
   }
+  # Parent net of a leaf buffer, for sibling leaves
+  set driver [eco_driver $net]
+  set parent "NULL"
+  if {[llength $groups] > 1 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$parent ne "NULL"} {
+    lassign [$driver getAvgXY] ok dx dy
+    set nearest [lindex [lsort -real -index 1 [lmap group $groups {
+      list $group [expr {abs([mean [lmap sink $group {lindex $sink 0}]] - $dx) + abs([mean [lmap sink $group {lindex $sink 1}]] - $dy)}]
+    }]] 0 0]
+    set groups [lsearch -all -inline -exact -not $groups $nearest]
+  }
   foreach group $groups {
     set x [mean [lmap sink $group {lindex $sink 0}]]
     set y [mean [lmap sink $group {lindex $sink 1}]]
     set pins [lmap sink $group {eco_sta_pin [lindex $sink 2]}]
     set buffer [insert_buffer -buffer_cell $clock_cell -load_pins $pins -buffer_name clkleaf_eco \
       -net_name clkleaf_eco_net -location [list [expr {$x / $units}] [expr {$y / $units}]]]
-    [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+    set buffer [sta::sta_to_db_inst $buffer]
+    [[$buffer getFirstOutput] getNet] setSigType CLOCK
+    if {$parent ne "NULL"} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $parent
+    }
   }
-  puts "eco: clock net [$net getName]: [llength $sinks] sinks in [llength $groups] groups"
+  puts "eco: clock net [$net getName]: [llength $sinks] sinks in [expr {[llength $groups] + ($parent ne "NULL")}] groups[expr {$parent ne "NULL" ? ", new leaves on [$parent getName]" : ""}]"
   incr split
 }
 puts "eco: $split slow clock nets split, [eco_estimate_changed] changed nets estimated"
@@ -359,17 +384,24 @@ eco_timing "hold repair"
 # Placement
 # ------------------------------------------------------------------------------
 
-# Only new and resized cells move
+# Only new and resized cells move. New cells keep a site clear on each side,
+# because a new cell abutting an untouched flip-flop left its D pin without
+# an access point, and Rev B's detailed routing stopped on it (DRT-1231).
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $placed_before $name]} {
+    lappend new_cells [get_cells [$inst getName]]
   }
 }
+set_placement_padding -instances $new_cells -left $::env(ECO_CELL_PAD) -right $::env(ECO_CELL_PAD)
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -488,7 +520,11 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
   exit
 }
 
+# Pin access of every cell before the hours of detailed routing
 source_step_tcl PRE DETAIL_ROUTE
+if {[catch {pin_access} message]} {
+  error "eco: pin access fails ahead of detailed routing ($message)"
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco: detailed routing stopped ($message), [eco_neighbour_nets [expr {2 * $::env(ECO_NEIGHBOUR_UM)}]] more nets to route again"
