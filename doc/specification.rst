@@ -441,12 +441,26 @@ tree, never on a slice's clock net.
 After routing, an ECO stage on each top works from the extracted
 parasitics. The branches that hold port registers are delayed by further
 BUFx2 stages until their mean arrival lies within 10 ps of the latest such
-branch, because the branches were balanced on estimated wires and the
-routed output branch arrived 80 ps early. A clock net whose sinks see an
-edge slower than 45 ps at the slow corner is split into groups no wider
-than 25 um, each with a BUFx12 at its centre, or gets one buffer beside a
-distant group. This mends the Wishbone register tree, whose leaves spread
-over 80 um.
+branch as routed, because the branches were balanced on estimated wires
+and the routed output branch arrived 80 ps early. A clock net whose sinks
+see an edge slower than 45 ps at the slow corner is split into groups no
+wider than 25 um. The group nearest the leaf buffer stays on it, and each
+other group gets a BUFx12 at its centre on the leaf buffer's input net, so
+that no register gains a stage. A net not driven by a buffer gets a
+buffer for each group, or one beside a distant group. This mends the
+Wishbone register tree, whose leaves spread over 80 um.
+
+The slice enters the tops' timing through its Liberty views, which are
+written from the routed slice one corner a session. write_timing_model
+assumes an ideal edge at every input and removes the derates, so a view
+alone was up to 106 ps optimistic against flat timing at the slice inputs.
+The setup arcs are therefore written for a 100 ps input edge, which each
+timed input also carries as its max_transition, and the tops' constraints
+give the slice clock pins 90 ps of setup and 28 ps of hold uncertainty in
+place of the missing 5% derate. The hold arcs keep the ideal edge. Hold
+at the slice outputs stays up to 16 ps optimistic in the views, because
+their clock-to-output arcs carry one value for early and late, and flat
+timing is the check of those paths.
 
 5.2 Resets
 ----------

@@ -35,12 +35,15 @@ utilization counts cells, taps and macros over the core.
    10    (note 5)    fecd_revb   global     diverged  -           -         -           -      -            -
    11    (note 6)    fecd_slice  routed     -14.5     -295        +13.6     0 (25.2%)   0      9,087        44.9%
    12    2f0d0f0     fecd_slice  routed     -48.7     -4,049      -8.4      0 (30.8%)   0      9,135        45.0%
-   13    15c3abc     fecd        clock tree -202      -151,205    +15.0     not conv.   -      -            -
+   13    15c3abc     fecd        CTS        -202      -151,205    +15.0     not conv.   -      -            -
    14    7b7d703     fecd        routed     -84.7     -4,705      -15.0     0 (9.3%)    0      (note 7)     70%
    14    7b7d703     fecd_revb   routed     -57.7     -225        -19.7     0 (10.0%)   0      -            -
    15    (note 8)    fecd        ECO        -28.5     -252        +0.8      -           0      -            -
    16    (note 8)    fecd        ECO        +0.7      0           -14.3     -           0      -            -
    16    (note 8)    fecd_revb   ECO        stopped   -           -         -           -      -            -
+   17    3d53587     fecd        ECO        -69.8     -1,077      +13.4     -           -      -            -
+   17    3d53587     fecd_revb   ECO        -84.8     -1,476      +12.4     -           -      -            -
+   18    (note 9)    fecd_slice  CTS        -9.1      -37         +14.6     -           -      -            47.8%
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -60,7 +63,13 @@ rounds of the top ECO on run 14's routed tops (runs/07-top-eco.rst); run
 16 is the state of flow/scripts/top_eco.tcl in the commit that records it,
 run 15 an earlier state of the same script. Their timing is sign-off's
 (runs T5 and T6) and DRC is the router's count. Rev B's run 16 stopped in
-detailed routing on a pin without access and was not finished.
+detailed routing on a pin without access and was not finished. Run 17 is
+round 3 of the top ECO with the corrected slice views
+(runs/08-views-eco3.rst); its timing is the ECO's own after placement,
+and neither top finished detailed routing. Note 9: run 18 is a trial of
+the slice on a scratch configuration with three changes (area growth,
+-nordff, SRAM clock step) described in runs/08-views-eco3.rst, stopped in
+global route; its timing is at the clock tree with estimated parasitics.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -114,6 +123,22 @@ The testbench and mutant runs are recorded in the same way.
                                                           ir, rtl, equiv, gatesim, mutants, coverage
                                                           among them); slack, clocks, electrical
                                                           and levels open, none failed
+   M5    6294703     signoff fecd_slice --only lock,      PASS mutants: 27 of 30 and 19 of 20, with
+                     design,bench,mutants                 mode func held in the inserted-logic
+                                                          entry; the test pin mutant is set aside
+                                                          by rule
+   CI7   3d53587     .ci/run on a clean clone             9 passed, 0 failed, 2,132 s with 4 threads
+                                                          beside two routing runs
+   S3    3d53587     signoff fecd_slice, whole run,       23 checks pass, rtl and mutants among them;
+                     --record                             slack, clocks, electrical open; FAIL only
+                                                          on the pending row of the passing rtl check
+   T7    3d53587     signoff fecd --only timing groups    on run 16 with the corrected views: setup
+                     and levels                           -70.3 ps (119 endpoints), hold -14.3 ps,
+                                                          233 slew pins, port skew 60 ps
+   T8    3d53587     signoff fecd_revb, whole run,        T8_RESULT
+                     --record
+   S4    3d53587     signoff fecd_slice, whole run,       S4_RESULT
+                     --record (pending rtl row removed)
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the
