@@ -188,8 +188,8 @@ The base top was timed again on run 16's layout with the new views (run
 T7, the timing groups and levels only; a whole run died when the machine
 ran out of memory with three sign-off runs and a flat timing session side
 by side, and run T6 stands for the layout checks of the same GDS). Rev B
-was signed off whole on run 14's layout (run T8). Excerpts are in
-runs/reports/.
+was signed off whole on run 14's layout (run T8), which reads OPEN with
+25 checks passing and none failing. Excerpts are in runs/reports/.
 
 .. table:: Tops with the corrected views
 
@@ -207,7 +207,11 @@ runs/reports/.
    ===========================  =======================  =======================
 
 The view-based setup now agrees with flat timing within about 5 ps at both
-tops.
+tops. Flat timing's hold misses on in_data and scan_in have a cause of their
+own: the port budgets count from the register that at_mean_arrival picks,
+and in the flat netlist that choice takes in the slices' registers (a mean
+of 601 ps at the slow corner against 685 ps among the top's), so the
+input budgets start about 84 ps earlier than in sign-off.
 
 Next
 ====

@@ -135,8 +135,10 @@ The testbench and mutant runs are recorded in the same way.
    T7    3d53587     signoff fecd --only timing groups    on run 16 with the corrected views: setup
                      and levels                           -70.3 ps (119 endpoints), hold -14.3 ps,
                                                           233 slew pins, port skew 60 ps
-   T8    3d53587     signoff fecd_revb, whole run,        T8_RESULT
-                     --record
+   T8    3d53587     signoff fecd_revb, whole run,        OPEN on run 14: 25 checks pass (drc, lvs,
+                     --record                             ir, rtl, equiv, gatesim, mutants, coverage
+                                                          among them); slack, clocks, electrical
+                                                          and levels open, none failed
    S4    3d53587     signoff fecd_slice, whole run,       S4_RESULT
                      --record (pending rtl row removed)
    ====  ==========  ===================================  ==============================================

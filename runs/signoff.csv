@@ -25,7 +25,7 @@ fecd_revb,hold_slack_ns,-0.019722
 fecd_revb,max_delays_ns,11
 fecd_revb,period_ns,1
 fecd_revb,power_mw,284.97
-fecd_revb,setup_slack_ns,-0.057708
+fecd_revb,setup_slack_ns,-0.073985
 fecd_revb,synth_cells,12063
 fecd_revb,timed_endpoints,25460
 fecd_revb,wire_length_um,905595

@@ -35,6 +35,8 @@ after the slices' load registers capture. The ECO stage's round 3 could
 not recover that from the data path and did not finish (memory on the
 base top, a pin without access on Rev B), so the base top keeps run 16's
 layout and Rev B run 14's.
+Rev B's whole run on its routed layout (T8) reads OPEN: 25 checks pass,
+DRC, LVS, IR drop and mutants among them, and none fails.
 
 With the mode func of the specification held in every level's inserted
 logic entry, the slice's mutants (27 of 30) and its `rtl` check pass, so
