@@ -181,8 +181,9 @@ The slice was signed off whole on run 12's layout with this commit's
 configuration (run S3). Its `rtl` check now passes, with test_mode held
 at 0 beside scan_en, and so do its mutants (27 of 30, 19 of 20). Slack,
 clocks and electrical read as in S1. Run S3 ended FAIL only because the
-pending row of the now passing `rtl` check was still in place; run S4
-repeats it without the row.
+pending row of the now passing `rtl` check was still in place. Run S4
+repeated it without the row and reads OPEN: 24 checks pass, and slack,
+clocks and electrical are open.
 
 The base top was timed again on run 16's layout with the new views (run
 T7, the timing groups and levels only; a whole run died when the machine

@@ -139,8 +139,9 @@ The testbench and mutant runs are recorded in the same way.
                      --record                             ir, rtl, equiv, gatesim, mutants, coverage
                                                           among them); slack, clocks, electrical
                                                           and levels open, none failed
-   S4    3d53587     signoff fecd_slice, whole run,       S4_RESULT
-                     --record (pending rtl row removed)
+   S4    0a9e6bb     signoff fecd_slice, whole run,       OPEN: 24 checks pass (drc, lvs, ir, rtl,
+                     --record                             equiv, gatesim, mutants, coverage among
+                                                          them); slack, clocks, electrical open
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

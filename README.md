@@ -18,7 +18,7 @@ stage in the north band. Fill is left out. The routed slice, routed Rev B
 (run 14) and the placed tops are in doc/pictures/.*
 
 **Status: not signed off.** Every level is routed to GDS and has had a
-whole `signoff` run: the slice (S1 to S3), the base top (T1 as routed, T6
+whole `signoff` run: the slice (S1 to S4), the base top (T1 as routed, T6
 after the ECO) and Rev B (T4, T8 as routed). The figures below are from
 the runs in runs/README.rst at the commits they name. RTL freeze is
 declared at commit b179396 (section 9.2 of the specification).
@@ -40,7 +40,8 @@ DRC, LVS, IR drop and mutants among them, and none fails.
 
 With the mode func of the specification held in every level's inserted
 logic entry, the slice's mutants (27 of 30) and its `rtl` check pass, so
-the slice's run is open on slack, clocks and electrical only.
+the slice's run reads OPEN (S4): 24 checks pass and slack, clocks and
+electrical are open.
 
 ## Targets and results
 
@@ -84,7 +85,7 @@ Closed in this state of the repository:
 - Top ECO stage on the routed database (`make fecd-eco`,
   runs/07-top-eco.rst, runs/08-views-eco3.rst). The base top's sign-off
   layout, views and own checks come from its run 16.
-- Whole `signoff` runs at every level (S3, T6, T8), with their figures in
+- Whole `signoff` runs at every level (S4, T6, T8), with their figures in
   runs/signoff.csv; the slice's `rtl` and `mutants` checks pass.
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
