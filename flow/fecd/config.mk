@@ -47,7 +47,8 @@ export NORTH_CUT              ?= 0
 # ------------------------------------------------------------------------------
 
 # Own trunk to a tap for each register region and to each slice pin, the
-# builder's trees under the taps, then every branch delayed to the latest
+# builder's trees under the taps, then each branch delayed to the arrival
+# that balances the setup slack into and out of it
 export PRE_CTS_TCL             = $(FECD_SCRIPTS)/top_taps.tcl
 export LEVEL_CLOCK_TCL         = $(FECD_SCRIPTS)/top_clock.tcl
 export TOP_CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
@@ -62,4 +63,6 @@ export FECD_REPAIR_ARGS        = -max_buffer_percent 50
 # ------------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER       = M7
-export POST_GLOBAL_ROUTE_TCL   = $(FECD_SCRIPTS)/top_grt_report.tcl
+export SKIP_INCREMENTAL_REPAIR  = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FECD_SCRIPTS)/grt_repair.tcl
+export LEVEL_GRT_REPORT_TCL    = $(FECD_SCRIPTS)/top_grt_report.tcl

@@ -25,11 +25,24 @@ export FECD_SDC                = $(SDC_FILE)
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Growth covers the taps, the clock tree and repair (5.7% from the scan
+# netlist to the routed slice in run 12). Hold buffers have an allowance of
+# their own (HOLD_BUFFERS_PER_PIN), which 1.2 counted a second time.
 export TARGET_UTILIZATION      = 48
-export AREA_GROWTH             = 1.2
+export AREA_GROWTH             = 1.05
 export CORE_ASPECT             = 2
 export SRAM_COLUMN_HEIGHT      = 145
 export MIN_STRIP_WIDTH         = 50
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export LEVEL_CLOCK_TCL         = $(FECD_SCRIPTS)/sram_clock.tcl
+
+# Setup read 68 to 73 ps worse at global route than after the tree (runs 18
+# and the re-run of run 12's flow), so repair after the tree keeps a margin
+export FECD_REPAIR_ARGS        = -setup_margin 40
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -72,6 +72,8 @@ foreach entry $::fecd_sram_clocks {
 if {[info exists ::env(LEVEL_CLOCK_TCL)] && $::env(LEVEL_CLOCK_TCL) ne ""} {
   source $::env(LEVEL_CLOCK_TCL)
 }
+source $::env(FECD_SCRIPTS)/net_names.tcl
+fecd_split_net_names $block
 
 # ------------------------------------------------------------------------------
 # Port budgets and repair

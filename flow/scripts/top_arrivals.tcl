@@ -88,6 +88,36 @@ proc branch_registers {heads} {
   return $registers
 }
 
+# Registers, clock gates and SRAMs clocked from the heads of a branch
+proc branch_sinks {heads} {
+  set sinks {}
+  set pending [lmap head $heads {[$head findITerm Y] getNet}]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register $master] || [$master isBlock]} {
+        lappend sinks $inst
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        lappend sinks $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 # ------------------------------------------------------------------------------
 # Branches
 # ------------------------------------------------------------------------------

@@ -66,8 +66,42 @@ proc nearest {values x} {
   return $best
 }
 
+# Slices that a register drives, through repeaters only
+proc fed_slices {inst slices} {
+  set found {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set position [lsearch -exact [lmap slice $slices {lindex $slice 6}] $sink]
+      if {$position >= 0} {
+        lappend found $position
+      } elseif {$depth < 8 && [is_repeater [$sink getMaster]]} {
+        set output [$sink getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique -integer $found]
+}
+
 # Clock gates join the region where they stand, so that their registers are
-# delayed with the rest of the region and not clocked straight off the root
+# delayed with the rest of the region and not clocked straight off the root.
+# A register under the slices that drives exactly one slice joins that
+# slice's lane wherever it was placed, since its branch is balanced against
+# the slice's input registers.
 set lanes [lmap slice $slices {lindex $slice 5}]
 set ::top_clock_members {}
 foreach iterm [$clock_net getITerms] {
@@ -80,7 +114,8 @@ foreach iterm [$clock_net getITerms] {
   set x [um $x]
   set y [um $y]
   if {$y < $slice_bottom} {
-    set region lane[nearest $lanes $x]
+    set fed [fed_slices $inst $slices]
+    set region lane[expr {[llength $fed] == 1 ? $fed : [nearest $lanes $x]}]
   } elseif {$y > $slice_top} {
     set region north[nearest $strips $x]
   } else {
