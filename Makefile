@@ -23,7 +23,7 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # The signed-off layout: the ECO variant of the levels in ECO_LEVELS, else
 # the flow's own final stage. Stage $(2) of level $(1) is read from there
 # when it is 6_final.
-ECO_LEVELS    ?= fecd
+ECO_LEVELS    ?=
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 

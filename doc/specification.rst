@@ -424,21 +424,28 @@ them a macro tree of their own, clocked well ahead of the registers that
 they talk to. Port budgets count from the mean clock arrival at the
 registers, so the constraints are read again once the tree exists.
 
-The top has a trunk of its own. Repeaters at most 100 um apart run from the
-clk pin along the south band and up the channels, to a tap buffer for each
-region of top registers and to a driver under each slice's clock pin. The
-tree builder grows trees only under the taps. Each branch is then delayed
-by BUFx2 stages until its mean arrival at the slow corner equals that of
-the latest branch, where a slice's arrival is its pin arrival plus its own
-insertion delay from its timing view. The top registers that drive and
-capture the slice ports are thereby clocked near the slices' mean arrival,
-from which the slice budgets count. The tree builder may copy a clock gate
-whose registers stand far from it and leave the copy's net without a tree.
-Such registers get a buffer for each group of 16 and a root buffer beside
-the gate. The SRAM pairs hang on the nearest leaf of their lane's register
-tree, never on a slice's clock net.
+The top has a trunk of its own. Repeaters at most 100 um apart run from
+the clk pin along the south band and up the channels, to a tap buffer for
+each region of top registers and to a driver under each slice's clock pin.
+The tree builder grows trees only under the taps. Each register branch,
+each slice and the ports then take an arrival of their own, reached by
+BUFx2 stages in front of the branch. The arrival balances the worst setup
+slack of the paths into the branch against that of the paths out of it, at
+the slow corner and between branches only. Hold between branches at the
+fast corner stays at least 15 ps above the flow's hold margin, and the
+port registers stay within 35 ps of their mean, so that routing keeps them
+inside the 50 ps (5% of the period) allowed at sign-off. The lane
+registers are thereby clocked just after the slices' input registers,
+which sit early in the slice's tree, instead of at the slices' mean
+arrival. A register under the slices that drives exactly one slice belongs
+to that slice's lane, wherever it was placed. The tree builder may copy a
+clock gate whose registers stand far from it and leave the copy's net
+without a tree. Such registers get a buffer for each group of 16 and a
+root buffer beside the gate. The SRAM pairs hang on the nearest leaf of
+their lane's register tree, never on a slice's clock net.
 
-After routing, an ECO stage on each top works from the extracted
+After routing, an ECO stage (``make fecd-eco``, not part of the default
+build) can mend a top from the extracted
 parasitics. The branches that hold port registers are delayed by further
 BUFx2 stages until their mean arrival lies within 10 ps of the latest such
 branch as routed, because the branches were balanced on estimated wires
@@ -603,9 +610,9 @@ below.
    ============  ===================  ======================================
    Level         Outline (um)         Basis
    ============  ===================  ======================================
-   fecd_slice    core 143.2 x 286.7   62,576 synthesized cells (run 04)
-   fecd          die 674.4 x 413.6    slice outline of run 04
-   fecd_revb     die 674.4 x 401.6    base less the northern 12 um
+   fecd_slice    core 138.7 x 277.6   62,570 synthesized cells (run 19)
+   fecd          die 640.7 x 396.9    slice outline of run 19
+   fecd_revb     die 640.7 x 384.9    base less the northern 12 um
    ============  ===================  ======================================
 
 8. Budgets
@@ -726,7 +733,8 @@ valid and row start) into one register that drives all four slices.
 9.3 Outline for the goals
 -------------------------
 
-The routed slice (run 12) holds 9,135 um2 of cells with taps and 9,337
-um2 of SRAMs. At 48% and an aspect of 2 its core is 138.7 x 277.4 um. With
-the same bands and channels, the base top's die becomes about 656.4 x
-404.3 um (0.265 mm2) and Rev B's about 656.4 x 392.3 um (0.258 mm2).
+The routed slice of run 19 holds 8,952 um2 of cells with taps and 9,337
+um2 of SRAMs in a core of 138.7 x 277.6 um, which is 47.5%. With the bands
+and channels of section 7, the base top's die is 640.7 x 396.9 um
+(0.254 mm2) and Rev B's 640.7 x 384.9 um (0.247 mm2), as built in runs 20
+and 21.

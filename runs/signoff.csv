@@ -31,15 +31,15 @@ fecd_revb,timed_endpoints,25460
 fecd_revb,wire_length_um,905595
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
-fecd_slice,cell_area_um2,9019
-fecd_slice,core_area_um2,41063.5
-fecd_slice,die_area_um2,41996.8
+fecd_slice,cell_area_um2,8840.26
+fecd_slice,core_area_um2,38489.8
+fecd_slice,die_area_um2,39393.5
 fecd_slice,excepted_endpoints,0
 fecd_slice,exceptions,2
-fecd_slice,hold_slack_ns,-0.006943
+fecd_slice,hold_slack_ns,0.005434
 fecd_slice,period_ns,1
-fecd_slice,power_mw,52.6751
-fecd_slice,setup_slack_ns,-0.048696
+fecd_slice,power_mw,52.2564
+fecd_slice,setup_slack_ns,-0.058716
 fecd_slice,synth_cells,62570
 fecd_slice,timed_endpoints,30886
-fecd_slice,wire_length_um,662983
+fecd_slice,wire_length_um,647983

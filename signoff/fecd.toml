@@ -10,8 +10,8 @@ patience = 3
 
 [files]
 synth = "build/flow/fecd/results/asap7/fecd/base/1_2_yosys.v"
-odb   = "build/flow/fecd/results/asap7/fecd/eco/6_final.odb"
-gds   = "build/flow/fecd/results/asap7/fecd/eco/6_final.gds"
+odb   = "build/flow/fecd/results/asap7/fecd/base/6_final.odb"
+gds   = "build/flow/fecd/results/asap7/fecd/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
