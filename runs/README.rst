@@ -44,6 +44,9 @@ utilization counts cells, taps and macros over the core.
    17    3d53587     fecd        ECO        -69.8     -1,077      +13.4     -           -      -            -
    17    3d53587     fecd_revb   ECO        -84.8     -1,476      +12.4     -           -      -            -
    18    (note 9)    fecd_slice  CTS        -9.1      -37         +14.6     -           -      -            47.8%
+   19    4742586     fecd_slice  routed     -58.7     -13,130     +5.4      0 (32.8%)   0      8,840        47.5%
+   20    4742586     fecd        routed     -72.1     -4,628      -33.1     0 (9.0%)    0      -            -
+   21    4742586     fecd_revb   routed     +21.5     0           -14.7     0 (10.8%)   0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -70,6 +73,13 @@ and neither top finished detailed routing. Note 9: run 18 is a trial of
 the slice on a scratch configuration with three changes (area growth,
 -nordff, SRAM clock step) described in runs/08-views-eco3.rst, stopped in
 global route; its timing is at the clock tree with estimated parasitics.
+Note 10: runs 19 to 21 rebuild every level from commit 4742586 in a clean
+build folder (runs/09-rebuild.rst), the slice with 6 threads up to global
+route and 10 for detailed routing, the tops with 6 throughout. Their
+timing is sign-off's (runs S5, T10 and T9), hold the worst of the three
+corners, and overflow and usage are the global router's. In run 19 the
+nets that shared a buffer's name were renamed on the filled database,
+where a clean rebuild renames them after the tree.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -142,6 +152,27 @@ The testbench and mutant runs are recorded in the same way.
    S4    0a9e6bb     signoff fecd_slice, whole run,       OPEN: 24 checks pass (drc, lvs, ir, rtl,
                      --record                             equiv, gatesim, mutants, coverage among
                                                           them); slack, clocks, electrical open
+   S5    4742586     signoff fecd_slice, whole run,       FAIL on rtl alone (2,494 registers read as
+                     --record, on run 19                  differing, equiv passing); 23 checks pass
+                                                          (drc, lvs, ir, equiv, gatesim, mutants,
+                                                          coverage among them); slack, clocks,
+                                                          electrical open
+   R2    4742586     signoff --only rtl, slice, on        PASS on 3_place; FAIL on 4_cts and 5_1_grt,
+                     edited copies of run 19's stages     also without the SRAM clock buffers and
+                                                          clones; PASS on 4_cts and 5_1_grt with the
+                                                          repair's pin swaps undone
+   T9    4742586     signoff fecd_revb, whole run,        stopped after 89 minutes in drc and mutants:
+                     --record, on run 21                  22 checks pass (lvs, ir, rtl, equiv,
+                                                          gatesim, coverage, routing among them);
+                                                          slack, clocks, electrical open
+   T9d   075281c     signoff fecd_revb --only drc,        PASS, 3 of 3 items, 507 of 2,535 windows, 1,710 s
+                     -j 12, on run 21
+   T10   075281c     signoff fecd, on run 20, every       PARTIAL: 23 checks pass (lvs, ir, rtl,
+                     check but drc and mutants            equiv, gatesim, coverage, routing among
+                                                          them); slack, clocks, electrical and
+                                                          levels open
+   CI8   075281c     .ci/run on a clean clone             9 passed, 0 failed, 1,819 s with 4 threads
+                                                          beside two sign-off runs
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

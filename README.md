@@ -11,60 +11,71 @@ built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 
 ![fecd routed](doc/pictures/fecd_6_final.png)
 
-*fecd routed and mended by the top ECO (run 16): four hardened slices in
-a row over their SRAM pairs, the input register in the south-west corner
-beside its pins, the input bus running east under the slices, the output
-stage in the north band. Fill is left out. The routed slice, routed Rev B
-(run 14) and the placed tops are in doc/pictures/.*
+*fecd routed (run 20): four hardened slices in a row over their SRAM
+pairs, the input register in the south-west corner beside its pins, the
+input bus running east under the slices, the output stage in the north
+band. Fill is left out. The routed slice (run 19), routed Rev B (run 21)
+and the placed tops are in doc/pictures/.*
 
-**Status: not signed off.** Every level is routed to GDS and has had a
-whole `signoff` run: the slice (S1 to S4), the base top (T1 as routed, T6
-after the ECO) and Rev B (T4, T8 as routed). The figures below are from
-the runs in runs/README.rst at the commits they name. RTL freeze is
-declared at commit b179396 (section 9.2 of the specification).
+**Status: not signed off.** Every level was rebuilt from commit 4742586
+(runs 19 to 21, runs/09-rebuild.rst), in order and from a clean build
+folder, with the slice at 48% and the tops' clock branches balanced by
+slack. The figures below are from the runs in runs/README.rst at the
+commits they name. RTL freeze is declared at commit b179396 (section 9.2
+of the specification).
 
-The tops are timed with the slice as a hard macro through its Liberty
-views. Flat timing showed that these views were 50 to 106 ps optimistic at
-the slice inputs, because write_timing_model assumes an ideal input edge
-and drops the derates (runs/08-views-eco3.rst). The views now carry a
-100 ps input edge and limit, and the slice clock pins take the missing
-derate as uncertainty. With them, the base top's layout of run 16 misses
-setup by 70.3 ps on the slice inputs (T7), where it passed before (T6).
-The cause is the clock of the lane registers, which launch about 170 ps
-after the slices' load registers capture. The ECO stage's round 3 could
-not recover that from the data path and did not finish (memory on the
-base top, a pin without access on Rev B), so the base top keeps run 16's
-layout and Rev B run 14's.
-Rev B's whole run on its routed layout (T8) reads OPEN: 25 checks pass,
-DRC, LVS, IR drop and mutants among them, and none fails.
+The slice's whole run (S5) reads FAIL on its `rtl` check alone, with 23
+checks passing (DRC, LVS, IR drop, equivalence, gate simulation and
+mutants among them) and slack, clocks and electrical open. The `rtl`
+failure comes from the input pin swaps that timing repair makes after the
+clock tree: with those swaps put back and nothing else changed, the same
+check passes on the slice's database after the tree, and `equiv` passes on
+the final netlist. It stands in signoff/pending as a tool row. The slice now misses
+setup by 58.7 ps on wide fanouts of a few control registers, and meets
+hold at every corner and its 48% utilization (47.5%).
 
-With the mode func of the specification held in every level's inserted
-logic entry, the slice's mutants (27 of 30) and its `rtl` check pass, so
-the slice's run reads OPEN (S4): 24 checks pass and slack, clocks and
-electrical are open.
+The tops' clock branches now take arrivals that balance setup into and out
+of each branch. On Rev B (run 21, T9) setup passes at every corner
+(+21.5 ps at SS), where run 14 missed it by 74 ps, and hold misses by up to
+14.7 ps on a few endpoints. The base top (run 20, T10) misses setup by
+72.1 ps on 111 endpoints, 107 of them event counters behind the core reset
+synchronizer and one a slice input (-18.8 ps, where run 16 had 119 down to
+-70.3 ps), and hold by up to 33.1 ps on two scan shift endpoints. At both
+tops the branches were balanced on estimated clock wires and moved apart
+when routed, which costs port register skew, and neither top has had a
+repair after detailed routing, which leaves 320 to 344 slew misses.
+
+Rev B's whole run (T9) was stopped in `drc` and `mutants` after 89
+minutes, with 22 checks passing; its `drc`, run again on its own with 12
+jobs (T9d), passed (3 of 3 items, 507 of the die's 2,535 windows). Run T10
+(base top) is every check but `drc` and `mutants`, which did not fit
+beside the other runs in the time available; `mutants` judges only the RTL
+and bench, which are unchanged since run M4.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -48.7 ps WNS, -4,049 ps TNS (SRAM clock 240 ps late) | S1, S3 (3d53587) |
-| Hold, slice | >= 0 at every corner | -6.9 ps at FF | S1, S3 |
-| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -70.3 ps WNS on the slice inputs, 119 endpoints (+0.7 ps with the earlier views, T6) | T7 (3d53587), run 16 |
-| Hold, fecd | >= 0 at every corner | -14.3 ps SS (2 endpoints), -1.0 ps TT, +0.5 ps FF | T6, T7, run 16 |
-| Flat timing, fecd | setup and hold >= 0 | -75.4 ps setup, -25.3 ps hold at SS; -30.7 ps hold at FF | make flat-timing-fecd, run 16 |
-| Core clock at SS, fecd_revb | 1.0 ns | -74.0 ps WNS on the slice inputs, 112 endpoints; -57.7 ps input register to lane 3; hold -19.7 ps at FF | T8 (3d53587), run 14 |
-| Flat timing, fecd_revb | setup and hold >= 0 | -71.6 ps setup, -23.6 ps hold at SS; -19.7 ps hold at FF | make flat-timing-fecd_revb, run 14 (3d53587) |
-| DRC, LVS, IR drop | clean, 1.5% per level | pass at every level | S3, T6, T8 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -58.7 ps WNS, -13.13 ns TNS, 879 endpoints (control fanouts) | S5, 4742586, run 19 |
+| Hold, slice | >= 0 at every corner | +5.4 ps worst | S5, run 19 |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -72.1 ps WNS, 111 endpoints (107 from the reset synchronizer to the event counters, one slice input at -18.8 ps) | T10, 075281c, run 20 |
+| Hold, fecd | >= 0 at every corner | -27.6 ps SS, -31.8 ps TT, -33.1 ps FF (scan shift, 1 or 2 endpoints) | T10, run 20 |
+| Core clock at SS, fecd_revb | 1.0 ns | +21.5 ps WNS (passes) | T9, 4742586, run 21 |
+| Hold, fecd_revb | >= 0 at every corner | -13.0 ps SS, -6.0 ps TT, -14.7 ps FF (36 endpoints) | T9, run 21 |
+| Flat timing, fecd | setup and hold >= 0 | -72.1 ps setup (TNS -56.2 ns, the slices' own misses included), -27.6 ps hold at SS, -33.1 ps at FF | make flat-timing-fecd, run 20 |
+| Flat timing, fecd_revb | setup and hold >= 0 | -58.5 ps setup (TNS -51.6 ns, the slices' own misses included), -13.0 ps hold at SS, -14.7 ps at FF | make flat-timing-fecd_revb, run 21 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S5); Rev B LVS and IR drop pass, DRC passes (T9d); fecd LVS and IR drop pass, DRC not run (T10) | S5, T9, T9d, T10 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S3, T8 |
-| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5, S3 |
-| Slice cells | planned 56,000 (1.5x allowed) | 62,576 at synthesis, 71,372 routed | 12, 2f0d0f0 |
-| SLVT share | <= 28% | 19.8% of slice cells routed | 12, 2f0d0f0 |
-| Slice utilization | 48% on the final layout | 45.0% routed, core 143.2 x 286.7 um (open; 47.8% at the clock tree of trial run 18) | 12, 2f0d0f0 |
-| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.96 um in both (floorplan check) | 08, 21e47d8 |
-| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | 14, 7b7d703 |
+| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S5, T9, T10 |
+| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S5, T9, T10 |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5, S5 |
+| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 68,860 routed | S5, run 19 |
+| SLVT share | <= 28% | 21.2% of slice cells routed; 4.6% of the base top's | run 19, run 20 (floorplan check) |
+| Slice utilization | 48% on the final layout | 47.5% routed, core 138.7 x 277.6 um | run 19, 4742586 |
+| Die | goal from the slice outline | fecd 640.7 x 396.9 um (0.254 mm2), fecd_revb 640.7 x 384.9 um (0.247 mm2) | runs 20, 21 |
+| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 20 |
+| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 20, 21 |
 
 ## Closed and open
 
@@ -76,52 +87,53 @@ Closed in this state of the repository:
 - Full-size RTL of both levels (rtl/), frozen at b179396.
 - Self-checking top-level testbench with twelve runs at every level (tb/),
   all passing; coverage above 90% and in CI. Mutants pass at every level.
-- Slice flow to GDS, views written from the routed database one corner a
-  session (`make fecd_slice-views`), now with setup arcs for a 100 ps input
-  edge and that edge as each input's limit.
-- Both tops to GDS: input bus from the south-west corner, own clock trunk
-  balanced against the slices, routing on M2 to M7 with no violation, fill
-  and a GDS that holds the slices' (runs/05-tops-route.rst).
-- Top ECO stage on the routed database (`make fecd-eco`,
-  runs/07-top-eco.rst, runs/08-views-eco3.rst). The base top's sign-off
-  layout, views and own checks come from its run 16.
-- Whole `signoff` runs at every level (S4, T6, T8), with their figures in
-  runs/signoff.csv; the slice's `rtl` and `mutants` checks pass.
+- Every level built from one commit (4742586) in a clean build folder, in
+  order, to GDS: the slice at 47.5% with an SRAM clock step that balances
+  each SRAM's read and write setup, and both tops with clock branches
+  balanced by slack, all routed with no violation (runs 19 to 21).
+- Slice views written from the routed database one corner a session
+  (`make fecd_slice-views`), with setup arcs for a 100 ps input edge and
+  that edge as each input's limit.
+- A whole `signoff` run of the slice (S5), with its figures in
+  runs/signoff.csv; Rev B's whole run (T9), stopped in `drc` and `mutants`,
+  with `drc` run again on its own (T9d); and every check but `drc` and
+  `mutants` on the base top (T10).
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
   in Icarus (`make xsim`), flat timing across the hierarchy
   (`make flat-timing-TOP`), and the floorplan check
-  (`make check-final-LEVEL`).
+  (`make check-final-LEVEL`). On runs 19 to 21 the scan shift simulation
+  and the floorplan check pass at every level, and flat timing reads the
+  figures in the table above.
 - `make signoff` (builds in order, then the three sign-off runs and the own
   checks side by side) and `make handoff`.
 
 Open (each sign-off item in signoff/pending with its figure):
-- Base top setup at the slice inputs (-70.3 ps, T7): the lane registers'
-  clock must be balanced against the slice registers that capture them,
-  not against the slices' mean arrival. Its hold (-14.3 ps on two output
-  register paths), port skew (60 ps on two input registers) and 233 slew
-  misses, most at slice inputs over the views' new 100 ps limit.
-- Rev B on run 14's layout (T8): setup -74.0 ps at the slice inputs and
-  -57.7 ps from the input register to lane 3, hold -19.7 ps at FF, port
-  skew 90 ps, wb_clk clock slew 272 ps at TT and 584 slew misses. Its ECO
-  stops in detailed routing on pins of the input
-  register without access (DRT-1231), now in the third pass and after pin
-  access passed at the start.
-- Slice timing from the SRAM clock arriving 240 ps after the registers that
-  read it, slice port skew, clock and data slew. Trial run 18 moved the
-  SRAM clock step into the flow after the clock tree and met setup there,
-  but its global route was stopped at -52.9 ps on window logic.
-- Slice utilization 45.0% against 48%; run 18 shows the area allowance that
-  gives 48% (area growth 1.05), not yet taken into the flow.
+- Slice setup (-58.7 ps, 879 endpoints) on wide fanouts of control
+  registers (u_control.loading, u_control.step_word,
+  u_load.row_reliability, u_drain.source) into the window and drain, which
+  lost 29 ps in detailed routing after -30.1 ps at global route. Next:
+  useful skew or replication for those registers. Slice port skew 68.9 ps
+  on 10 row input registers and 57 data pins over 0.32 ns.
+- Slice `rtl`: a tool row. The check fails on function-preserving pin
+  swaps of the repair after the tree; no own check stands in yet beyond
+  `equiv`, and turning pin swapping off was not done, since it would trade
+  timing for the check.
+- Base top: setup -72.1 ps from the reset synchronizer, hold on two scan
+  shift endpoints, port skew, 320 slew misses; `drc` and `mutants` not run
+  on run 20.
+- Rev B: hold on a few endpoints, port skew 65.1 ps at SS, clock slew
+  77.1 ps at TT on 16 input register clock pins, 344 slew misses.
+- Both tops balance their clock branches on estimated clock wires; routed,
+  lane 0 of the base top moved 37 ps after the mean arrival. A balance on
+  the routed clock (the ECO stage, `make TOP-eco`, not run on runs 20 and
+  21) and a repair after detailed routing are the next steps.
 - The tops' `levels` check stays open while the slice's run is not PASS.
-- The routed slice is run 12's, made at 2f0d0f0 with 8 threads for
-  routing. The flow files have changed since for the tops, and a re-run of
-  the slice's stages in this state placed it differently, so a clean
-  checkout does not rebuild run 12's slice; the tops and their ECO are
-  likewise tied to the commits of runs 14 and 16. A clean `make signoff`
-  therefore builds new layouts at every level, and has not been run as one
-  invocation: it takes longer than a working session, and this commit's
-  levels were built and signed off by their own targets.
+- Reproducibility: runs 19 to 21 were built by their stage targets with
+  the thread counts in runs/README.rst (note 10), not by one `make
+  signoff`, which would use 4 threads and so place and route differently.
+  A clean `make signoff` has still not been run as one invocation: the
+  three levels took about 5 hours of flow and sign-off here.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
@@ -150,8 +162,8 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of 3d53587 passed its 9 steps in 35.5 minutes
-with 4 threads, on a machine busy with two routing runs, over the aim of
+rehearsal on a clean clone of 075281c passed its 9 steps in 30.3 minutes
+with 4 threads, on a machine busy with two sign-off runs, over the aim of
 20; the mutants with coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
