@@ -17,14 +17,18 @@ orfs           = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                    WORK_HOME=$(BUILD)/$(1) \
                    NUM_CORES=$(NUM_CORES) \
                    DONT_USE_CELLS='$(DONT_USE)' \
-                   SLICE_RESULTS=$(call results,fecd_slice) \
+                   SLICE_RESULTS=$(call final,fecd_slice) \
                    $(if $(FECD_RTL),FECD_RTL=$(FECD_RTL))
 results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # The signed-off layout: the ECO variant of the levels in ECO_LEVELS, else
 # the flow's own final stage. Stage $(2) of level $(1) is read from there
-# when it is 6_final.
-ECO_LEVELS    ?=
-final          = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
+# when it is 6_final. The tops take the slice's views and GDS from its
+# signed-off layout.
+ECO_LEVELS    ?= fecd_slice fecd fecd_revb
+# Levels in ECO2_LEVELS take a second round on the first round's layout.
+ECO2_LEVELS   ?=
+variant        = $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))
+final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
 .PHONY: all synth floorplan place abstract early check $(LEVELS)
@@ -67,7 +71,7 @@ $(1)-views: $(1)-finish
 # The LEF keeps its date while its content stays, so the fast view, written
 # last, stands for the set
 $(call final,$(1))/$(1)_fast.lib: $(call final,$(1))/6_final.odb flow/scripts/abstract.tcl
-	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) $(if $(filter $(1),$(ECO_LEVELS)),FLOW_VARIANT=eco) \
+	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$$(corner) ABSTRACT_CORNER=$$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 endef
@@ -87,13 +91,28 @@ orfs_eco       = $(call orfs,fecd_slice) FLOW_VARIANT=eco
 .PHONY: fecd_slice-eco fecd_slice-eco-views
 fecd_slice-eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(call results,fecd_slice)/6_final.odb flow/scripts/slice_eco.tcl
+# The slice's tree step already sets each SRAM's arrival (sram_clock.tcl), so
+# the ECO's own SRAM clock step is left out. Setup is repaired with a margin
+# for the new routes, and every wire is routed again from fresh guides.
+ECO_SLICE_SETUP_MARGIN ?= 20
+ECO_SLICE_HOLD_MARGIN  ?= 15
+$(ECO_RESULTS)/6_1_fill.odb: $(call results,fecd_slice)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_reroute.tcl
 	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
-	  ECO_SOURCE=$(call results,fecd_slice)/6_final RUN_LOG_NAME_STEM=5_eco
+	  ECO_SOURCE=$(call results,fecd_slice)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=1 ECO_PORT_SKEW_PS=40 \
+	  SETUP_SLACK_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(orfs_eco) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.odb: | $(ECO_RESULTS)/6_final.gds
+	test -f $@
+
+# Routing stage alone, from the ECO's placed database
+.PHONY: fecd_slice-eco-route
+fecd_slice-eco-route:
+	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route ECO_REROUTE_ALL=1
 
 fecd_slice-eco-views: $(ECO_RESULTS)/fecd_slice.lef
 
@@ -119,17 +138,26 @@ ECO_HOLD_MARGIN      ?= 20
 ECO_SLEW_MARGIN      ?= 15
 ECO_CELL_PAD         ?= 1
 eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
+eco2_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco2
+# Round 2: run T11 lost 45 ps of the first round's setup when every net was
+# routed again, so setup keeps a wider margin, and branches are only moved
+# when they stand further out than the port skew limit allows
+top_eco2_vars  = $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
                  ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
                  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-                 SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CELL_PAD=$(ECO_CELL_PAD)
+                 SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CELL_PAD=$(ECO_CELL_PAD) ECO_REROUTE_ALL=1
 
 define top_eco_rules
-.PHONY: $(1)-eco
+.PHONY: $(1)-eco $(1)-eco-route
 $(1)-eco: $(call eco_results,$(1))/6_final.gds
 
-$(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl \
+$(1)-eco-route:
+	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_route ECO_REROUTE_ALL=1
+
+$(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_reroute.tcl \
   $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib) constraints/fecd_func.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco_vars)
@@ -138,7 +166,24 @@ $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
-$(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/6_final.gds
+$(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
+	test -f $$@
+
+# Second round on the first round's routed layout. Its edits are few, so
+# only the changed nets and their neighbours are routed again, which keeps
+# the other wires as the repair read them.
+.PHONY: $(1)-eco2
+$(1)-eco2: $(call eco2_results,$(1))/6_final.gds
+
+$(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl
+	$$(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars)
+
+$(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
+	cp $(call eco2_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
+
+$(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 	test -f $$@
 endef
 $(foreach top,$(TOPS),$(eval $(call top_eco_rules,$(top))))
@@ -325,7 +370,7 @@ bench:
 # failed or any level is short of SIGNOFF PASS.
 SIGNOFF_BUILDS = fecd_slice-views fecd-views fecd_revb-views
 SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
-                 scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb \
+                 scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb pin-swaps-fecd_slice \
                  flat-timing-fecd flat-timing-fecd_revb xsim
 SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
 signoff_step   = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
@@ -402,6 +447,32 @@ scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb: scan-sim-%:
 scan-sim-selftest:
 	python3 scripts/scan_sim.py --level fecd_slice --odb $(call scan_odb,fecd_slice) \
 	  --work $(CURDIR)/build/scan/selftest --self-test
+
+# ------------------------------------------------------------------------------
+# Pin swaps
+# ------------------------------------------------------------------------------
+
+# The placed slice has no pin swap, so its netlist is the reference for the
+# swaps that repair makes from the tree on. Each one must keep the function
+# of its gate by the Liberty truth table.
+PIN_SWAPS_DIR     ?= $(CURDIR)/build/pin_swaps
+pin_swaps_netlist  = NETLIST_ODB=$(1) NETLIST_V=$(2) openroad -no_init -exit -no_splash -threads 1 \
+                       scripts/write_netlist.tcl > $(2).log 2>&1
+pin_swaps_inputs   = --reference $(PIN_SWAPS_DIR)/fecd_slice_place.v --final $(PIN_SWAPS_DIR)/fecd_slice_final.v
+
+.PHONY: pin-swaps-netlists pin-swaps-fecd_slice pin-swaps-selftest
+pin-swaps-netlists:
+	rm -rf $(PIN_SWAPS_DIR)
+	mkdir -p $(PIN_SWAPS_DIR)
+	$(call pin_swaps_netlist,$(call results,fecd_slice)/3_place.odb,$(PIN_SWAPS_DIR)/fecd_slice_place.v)
+	$(call pin_swaps_netlist,$(call final,fecd_slice)/6_final.odb,$(PIN_SWAPS_DIR)/fecd_slice_final.v)
+
+pin-swaps-fecd_slice: pin-swaps-netlists
+	python3 scripts/pin_swaps.py $(pin_swaps_inputs) --report $(PIN_SWAPS_DIR)/fecd_slice.txt
+
+# One swap that changes an AOI21's function must fail, one that keeps it must pass
+pin-swaps-selftest: pin-swaps-netlists
+	python3 scripts/pin_swaps.py $(pin_swaps_inputs) --self-test $(PIN_SWAPS_DIR)/selftest
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -1,19 +1,19 @@
 name,figure,value
 fecd,bench_latency_cycles,473
 fecd,bench_throughput_gbps,230.4
-fecd,cell_area_um2,4398.71
-fecd,core_area_um2,265230
-fecd,die_area_um2,267526
+fecd,cell_area_um2,4648.99
+fecd,core_area_um2,252040
+fecd,die_area_um2,254276
 fecd,excepted_endpoints,820
 fecd,exceptions,14
-fecd,hold_slack_ns,-0.014334
+fecd,hold_slack_ns,-0.007572
 fecd,max_delays_ns,11
 fecd,period_ns,1
-fecd,power_mw,284.852
-fecd,setup_slack_ns,0.000669
+fecd,power_mw,74.042
+fecd,setup_slack_ns,-0.018492
 fecd,synth_cells,11866
 fecd,timed_endpoints,25456
-fecd,wire_length_um,918456
+fecd,wire_length_um,873034
 fecd_revb,bench_latency_cycles,473
 fecd_revb,bench_throughput_gbps,230.4
 fecd_revb,cell_area_um2,4725.25
@@ -31,15 +31,15 @@ fecd_revb,timed_endpoints,25460
 fecd_revb,wire_length_um,905595
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
-fecd_slice,cell_area_um2,8840.26
+fecd_slice,cell_area_um2,8864.3
 fecd_slice,core_area_um2,38489.8
 fecd_slice,die_area_um2,39393.5
 fecd_slice,excepted_endpoints,0
 fecd_slice,exceptions,2
-fecd_slice,hold_slack_ns,0.005434
+fecd_slice,hold_slack_ns,0.003116
 fecd_slice,period_ns,1
-fecd_slice,power_mw,52.2564
-fecd_slice,setup_slack_ns,-0.058716
+fecd_slice,power_mw,52.2662
+fecd_slice,setup_slack_ns,-0.042806
 fecd_slice,synth_cells,62570
 fecd_slice,timed_endpoints,30886
-fecd_slice,wire_length_um,647983
+fecd_slice,wire_length_um,648110

@@ -247,10 +247,14 @@ eco_port_report "before"
 # ------------------------------------------------------------------------------
 
 # Each SRAM clock pin (25 fF) gets a buffer of its own beside it, so that the
-# register leaf it hung on loses the load and the long wire
+# register leaf it hung on loses the load and the long wire. A slice whose
+# tree step already hung each SRAM at its own arrival (sram_clock.tcl) leaves
+# this step and the arrival step below out with ECO_SRAM_CLOCK = 0.
 set sram_buffers {}
+set sram_clock_step [expr {![info exists ::env(ECO_SRAM_CLOCK)] || $::env(ECO_SRAM_CLOCK)}]
+puts "eco: SRAM clock step [expr {$sram_clock_step ? {on} : {off}}]"
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+  if {!$sram_clock_step || [[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
   }
   set iterm [$inst findITerm clk]
@@ -505,7 +509,16 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: $unguided of [dict size $touched] changed nets without route guides"
+if {$unguided > 0} {
+  error "eco: changed nets without route guides"
+}
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  exit
+}
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set ::eco_placed 1
+  source $::env(FECD_SCRIPTS)/eco_route.tcl
   exit
 }
 

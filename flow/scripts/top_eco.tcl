@@ -514,11 +514,16 @@ proc eco_neighbour_nets {distance} {
   return [dict size $nets]
 }
 
-puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
-  write_db $::env(RESULTS_DIR)/5_eco_placed.odb
   exit
 }
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set ::eco_placed 1
+  source $::env(FECD_SCRIPTS)/eco_route.tcl
+  exit
+}
+puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
 
 # Pin access of every cell before the hours of detailed routing
 source_step_tcl PRE DETAIL_ROUTE
