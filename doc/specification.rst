@@ -444,18 +444,21 @@ without a tree. Such registers get a buffer for each group of 16 and a
 root buffer beside the gate. The SRAM pairs hang on the nearest leaf of
 their lane's register tree, never on a slice's clock net.
 
-After routing, an ECO stage (``make fecd-eco``, not part of the default
-build) can mend a top from the extracted
-parasitics. The branches that hold port registers are delayed by further
-BUFx2 stages until their mean arrival lies within 10 ps of the latest such
-branch as routed, because the branches were balanced on estimated wires
-and the routed output branch arrived 80 ps early. A clock net whose sinks
-see an edge slower than 45 ps at the slow corner is split into groups no
-wider than 25 um. The group nearest the leaf buffer stays on it, and each
-other group gets a BUFx12 at its centre on the leaf buffer's input net, so
-that no register gains a stage. A net not driven by a buffer gets a
-buffer for each group, or one beside a distant group. This mends the
-Wishbone register tree, whose leaves spread over 80 um.
+After routing, every level goes through an ECO stage (``make LEVEL-eco``)
+that mends it from the extracted parasitics. Only new and resized cells are
+placed, every net then gets a new guide, and every signal wire is routed
+again, since routing only the changed nets among the old wires left
+thousands of violations and undid the repair. At a top the branches that
+hold port registers are delayed by further BUFx2 stages until their mean
+arrival lies within 10 ps of the latest such branch as routed, because the
+branches were balanced on estimated wires and the routed output branch
+arrived 80 ps early. A clock net whose sinks see an edge slower than 45 ps
+at the slow corner is split into groups no wider than 25 um. The group
+nearest the leaf buffer stays on it, and each other group gets a BUFx12 at
+its centre on the leaf buffer's input net, so that no register gains a
+stage. A net not driven by a buffer gets a buffer for each group, or one
+beside a distant group. This mends the Wishbone register tree, whose leaves
+spread over 80 um.
 
 The slice enters the tops' timing through its Liberty views, which are
 written from the routed slice one corner a session. write_timing_model
@@ -524,17 +527,19 @@ not affected.
 5.4 Own checks
 --------------
 
-Three short simulations of the project's own complement the sign-off
-command. The scan shift simulation (``make scan-sim-LEVEL``) traces every
-chain of a level's database, through the slices at a top, and shifts a
-random pattern, all zeros and all ones through every chain of the gate
-netlist in Verilator. The four-state reset simulation (``make xsim``) runs
-the top's elaborated RTL in Icarus from an unknown state and fails if any
-control output is unknown after the reset of the Interface Specification,
-section 5.3. Flat timing (``make flat-timing-TOP``) times each top with the
-slices' own netlists and parasitics in place of their views. Each check has
-a self-test target that feeds it a bad input and passes only if the check
-fails.
+Short checks of the project's own complement the sign-off command. The scan
+shift simulation (``make scan-sim-LEVEL``) traces every chain of a level's
+database, through the slices at a top, and shifts a random pattern, all
+zeros and all ones through every chain of the gate netlist in Verilator.
+The four-state reset simulation (``make xsim``) runs the top's elaborated
+RTL in Icarus from an unknown state and fails if any control output is
+unknown after the reset of the Interface Specification, section 5.3. Flat
+timing (``make flat-timing-TOP``) times each top with the slices' own
+netlists and parasitics in place of their views. The pin swap check (``make
+pin-swaps-fecd_slice``) proves by truth table that every input pin swap of
+timing repair between the placed and the final slice netlist keeps its
+cell's function. Each check has a self-test target that feeds it a bad
+input and passes only if the check fails.
 
 6. Reference Model
 ==================

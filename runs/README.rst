@@ -47,8 +47,9 @@ utilization counts cells, taps and macros over the core.
    19    4742586     fecd_slice  routed     -58.7     -13,130     +5.4      0 (32.8%)   0      8,840        47.5%
    20    4742586     fecd        routed     -72.1     -4,628      -33.1     0 (9.0%)    0      -            -
    21    4742586     fecd_revb   routed     +21.5     0           -14.7     0 (10.8%)   0      -            -
-   22    (note 11)   fecd_slice  ECO        -42.8     -1,567      +3.1      -           0      -            -
-   23    (note 11)   fecd        ECO        -18.5     -207        -7.6      -           0      -            -
+   22    5867b8f     fecd_slice  ECO        -42.8     -1,567      +3.1      -           0      -            -
+   23    5867b8f     fecd        ECO        -18.5     -207        -7.6      -           0      -            -
+   24    5867b8f     fecd_revb   ECO        -34.8     -35         -44.6     -           0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -83,11 +84,15 @@ corners, and overflow and usage are the global router's. In run 19 the
 nets that shared a buffer's name were renamed on the filled database,
 where a clean rebuild renames them after the tree.
 
-Note 11: runs 22 and 23 are the ECO stage on runs 19 and 20, with every
-net routed again from fresh guides (runs/10-routed-eco.rst), from the
-commit that records them; the top's ECO read run 19's slice views. Their
-timing is sign-off's (runs S6 and T11), hold the worst of the three
-corners, and DRC is the router's count.
+Note 11: runs 22 to 24 are the ECO stage on runs 19 to 21, with every
+net routed again from fresh guides (runs/10-routed-eco.rst), with the
+scripts of commit 5867b8f (runs 22 and 24 began before the routing was
+split into a stage of its own, with the same commands in the ECO
+session); the
+tops' ECO read run 19's slice views, and their GDS was merged with run 22's
+slice. The slice ECO ran with 8 threads, the tops' with 6 (Rev B's
+placement part with 4). Their timing is sign-off's (runs S6, T11 and T12),
+hold the worst of the three corners, and DRC is the router's count.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -183,19 +188,34 @@ The testbench and mutant runs are recorded in the same way.
                                                           beside two sign-off runs
    R3    1bb37f0     signoff --only rtl, slice, run 19,   FAIL as in S5 (2,494 registers read as
                      with signoff 1.6d again              differing), 166 s
-   S6    (note 11)   signoff fecd_slice, whole run,       OPEN: 23 checks pass (drc, lvs, ir, equiv,
+   S6    5867b8f     signoff fecd_slice, whole run,       OPEN: 23 checks pass (drc, lvs, ir, equiv,
                      -j 2 --record, on run 22             gatesim, mutants, coverage among them);
                                                           rtl (tool row), slack, clocks, electrical
                                                           open, none failed, 4,300 s
-   P1    (note 11)   make pin-swaps-fecd_slice and        PASS: 96 input pin swaps between the placed
+   P1    5867b8f     make pin-swaps-fecd_slice and        PASS: 96 input pin swaps between the placed
                      pin-swaps-selftest, on run 22        and the final netlist, each keeping its
                                                           cell's function, no other difference;
                                                           self-test fails a planted A1/B swap of an
                                                           AOI21 and passes a planted A1/A2 swap
-   T11   (note 11)   signoff fecd, on run 23, every       PARTIAL: 23 checks pass (lvs, ir, rtl,
+   T11   5867b8f     signoff fecd, on run 23, every       PARTIAL: 23 checks pass (lvs, ir, rtl,
                      check but drc and mutants, -j 2      equiv, gatesim, coverage, routing among
                                                           them); slack, clocks, electrical and
                                                           levels open, 1,902 s
+   T12   5867b8f     signoff fecd_revb, on run 24,        PARTIAL: 23 checks pass (lvs, ir, rtl,
+                     every check but drc and mutants,     equiv, gatesim, coverage, routing among
+                     -j 2 --record                        them); slack, clocks, electrical and
+                                                          levels open, 1,598 s
+   T11d  5867b8f     signoff fecd --only drc -j 8,        PASS, 3 of 3 items, 520 of 2,600 windows, 2,469 s
+                     on run 23
+   T12d  5867b8f     signoff fecd_revb --only drc         PASS, 3 of 3 items, 507 of 2,535 windows,
+                     -j 12, on run 24                     1,742 s (a first try at -j 4 beside other
+                                                          runs was stopped for time)
+   F3    5867b8f     make flat-timing-fecd and            fecd: setup -42.5 ps (the slices' own
+                     flat-timing-fecd_revb, runs 22       miss), hold -22.6 ps at SS and -10.7 ps at
+                     to 24                                FF; fecd_revb: setup -42.5 ps, hold +6.3 ps
+                                                          at SS and -44.6 ps at FF
+   CI9   5867b8f     .ci/run on a clean clone             9 passed, 0 failed, 1,701 s with 4 threads
+                                                          beside two DRC runs
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the
