@@ -85,7 +85,7 @@ Closed in this state of the repository:
   routed database with the extracted parasitics, with every net routed
   again from fresh guides and no routing violation left (runs 22 to 24,
   `make LEVEL-eco`, routing alone `make LEVEL-eco-route`).
-- Slice views written from the signed-off layout one corner a session
+- Slice views written from its ECO layout one corner a session
   (`make fecd_slice-eco-views`), with setup arcs for a 100 ps input edge and
   that edge as each input's limit. The tops take the slice's views and GDS
   from its ECO layout.
