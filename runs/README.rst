@@ -216,6 +216,7 @@ The testbench and mutant runs are recorded in the same way.
                                                           at SS and -44.6 ps at FF
    CI9   5867b8f     .ci/run on a clean clone             9 passed, 0 failed, 1,701 s with 4 threads
                                                           beside two DRC runs
+   CI10  e4e045d     .ci/run on a clean clone             9 passed, 0 failed, 1,408 s with 8 threads
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -165,9 +165,10 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of 5867b8f passed its 9 steps in 28.4 minutes
-with 4 threads, on a machine busy with sign-off runs, over the aim of 20;
-the mutants with coverage and the slice's placement take most of it.
+rehearsal on a clean clone of e4e045d passed its 9 steps in 23.5 minutes
+with 8 threads on an otherwise idle machine (28.4 minutes with 4 threads
+beside two DRC runs on 5867b8f), over the aim of 20; the mutants with
+coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
