@@ -26,7 +26,7 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout.
-ECO2_LEVELS   ?=
+ECO2_LEVELS   ?= fecd_slice
 variant        = $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
@@ -116,6 +116,74 @@ fecd_slice-eco-route:
 
 fecd_slice-eco-views: $(ECO_RESULTS)/fecd_slice.lef
 
+# Second round on the first round's routed layout (flow variant eco2). Run S6
+# left two clock faults: the drain's data branch clocked 96 ps ahead of the
+# registers that launch into it, and the row input registers' leaves behind a
+# repeater at the end of a long wire. The round delays the drain's data clock
+# gate by two clock buffers, takes the first round's repeaters out, feeds the
+# late leaves from up to six levels up the tree over repeaters at most 50 um
+# apart, judged by the port registers on those leaves against a target 30 ps
+# after the mean (they capture long input paths), and routes only the
+# changed nets, so that the other wires stay as the repair read them.
+ECO2_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco2
+orfs_eco2      = $(call orfs,fecd_slice) FLOW_VARIANT=eco2
+.PHONY: fecd_slice-eco2 fecd_slice-eco2-views
+fecd_slice-eco2: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl
+	$(orfs_eco2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(ECO_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=30 ECO_REMOVE_REPEATERS=1 \
+	  ECO_GATE_DELAY='u_drain.u_data_gate.u_icg 2' ECO_FEED_LEVELS=6 ECO_REPEATER_SPACING=50 \
+	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=1 ECO_LEAF_METRIC=group ECO_LEAF_OFFSET_PS=30 \
+	  SETUP_SLACK_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN)
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(orfs_eco2) do-6_report do-gds
+
+$(ECO2_RESULTS)/6_final.odb: | $(ECO2_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco2-views: $(ECO2_RESULTS)/fecd_slice.lef
+
+$(ECO2_RESULTS)/fecd_slice.lef: $(ECO2_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
+# Third round on the second round's layout (flow variant eco3). Run S7 found
+# the row input registers still 87.5 ps after the mean: without the first
+# round's repeater their leaves hang at the end of the long wire from
+# clkbuf_2_0_0_clk_regs, which the second round had estimated 48 ps too fast.
+# Read now with that wire as routed, the late leaves are fed from up to six
+# levels up over repeaters at most 30 um apart, judged by their port
+# registers against the mean.
+ECO3_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco3
+orfs_eco3      = $(call orfs,fecd_slice) FLOW_VARIANT=eco3
+.PHONY: fecd_slice-eco3 fecd_slice-eco3-views
+fecd_slice-eco3: $(ECO3_RESULTS)/6_final.gds
+
+$(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl
+	$(orfs_eco3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(ECO2_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=30 \
+	  ECO_FEED_LEVELS=6 ECO_REPEATER_SPACING=30 \
+	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=1 ECO_LEAF_METRIC=group ECO_LEAF_OFFSET_PS=0 \
+	  SETUP_SLACK_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN)
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(orfs_eco3) do-6_report do-gds
+
+$(ECO3_RESULTS)/6_final.odb: | $(ECO3_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco3-views: $(ECO3_RESULTS)/fecd_slice.lef
+
+$(ECO3_RESULTS)/fecd_slice.lef: $(ECO3_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
 $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
@@ -141,8 +209,10 @@ eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
 eco2_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco2
 # Round 2: run T11 lost 45 ps of the first round's setup when every net was
 # routed again, so setup keeps a wider margin, and branches are only moved
-# when they stand further out than the port skew limit allows
-top_eco2_vars  = $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
+# when they stand further out than the port skew limit allows. Single port
+# registers more than 35 ps early or 45 ps late of the mean of all registers
+# move to a clock net nearby, or, early ones, take delay stages of their own.
+top_eco2_vars  = ECO_OUTLIER_PS=35 ECO_OUTLIER_LATE_PS=45 ECO_OUTLIER_REACH_UM=25 $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
                  ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
@@ -175,7 +245,7 @@ $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 .PHONY: $(1)-eco2
 $(1)-eco2: $(call eco2_results,$(1))/6_final.gds
 
-$(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl
+$(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl
 	$$(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars)
 

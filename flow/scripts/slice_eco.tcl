@@ -140,6 +140,61 @@ proc eco_remove_buffer {inst} {
   sta::delays_invalid
 }
 
+# Parasitics estimated again on every net of a new or moved cell
+proc eco_estimate_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+  sta::delays_invalid
+}
+
+# Clock buffer made in the database in front of the given input pins, which
+# share one net. After the extracted parasitics are read a second time,
+# insert_buffer stops on EST-0104, so the buffers of the second round's steps
+# are made here.
+set eco_buffer_count 0
+proc eco_buffer {iterms name x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set input [[lindex $iterms 0] getNet]
+  set index [incr ::eco_buffer_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] ${name}_$index]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_${index}_net]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input
+  [$inst getFirstOutput] connect $net
+  eco_estimate_inst $inst
+  return $inst
+}
+
+# Buffer taken out of the netlist without deleting it: its loads go back to
+# its input net and its input is left open. Nets deleted here would stay in
+# the estimator's list of nets to update, and the next repair would stop on
+# EST-0104; such buffers are deleted after repair.
+proc eco_bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      eco_reconnect $iterm $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  est::estimate_parasitic_net [get_nets [$input getName]]
+  est::estimate_parasitic_net [get_nets [$output getName]]
+  sta::delays_invalid
+  lappend ::eco_dangling $inst
+}
+
 # Arrival excess beyond 20 ps of a target
 proc eco_spread {pins target} {
   set excess 0.0
@@ -218,6 +273,10 @@ proc eco_changed_nets {} {
 # Trials leave estimates on nets that end up as they were. Those take the
 # extracted parasitics again, and only changed nets keep an estimate.
 proc eco_restore_parasitics {} {
+  # A full estimate first empties the estimator's list of nets to update,
+  # which edits made in the database fill (repair stops on EST-0104 when it
+  # is not empty), as at the start of the script
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::source.spef
   }
@@ -241,6 +300,58 @@ foreach inst [$block getInsts] {
   }
 }
 eco_port_report "before"
+
+# ------------------------------------------------------------------------------
+# Repeaters of an earlier round
+# ------------------------------------------------------------------------------
+
+# A second round on an ECO layout takes the first round's clock repeaters out
+# before it looks for late leaves, so that the leaves are fed again from the
+# tree as it was built (ECO_REMOVE_REPEATERS = 1)
+# The repeaters are bypassed here and deleted after repair (eco_bypass)
+set eco_dangling {}
+if {[info exists ::env(ECO_REMOVE_REPEATERS)] && $::env(ECO_REMOVE_REPEATERS)} {
+  foreach inst [$block getInsts] {
+    if {[string match eco_clock_repeater* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      eco_bypass $inst
+      puts "eco: repeater [$inst getName] of an earlier round taken out, its leaves back on [$input getName]"
+    }
+  }
+  eco_restore_parasitics
+  eco_port_report "after earlier repeaters taken out"
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate delays
+# ------------------------------------------------------------------------------
+
+# ECO_GATE_DELAY lists clock gates and a number of clock buffers, each put in
+# series between the gate's output and its tree. A gated branch that is
+# clocked well ahead of the registers that launch into it takes the delay
+# (run S6: the drain's data branch, 96 ps ahead of u_drain.source).
+if {[info exists ::env(ECO_GATE_DELAY)]} {
+  foreach {gate_name stages} $::env(ECO_GATE_DELAY) {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "eco: clock gate $gate_name not found"
+    }
+    set gclk [$gate findITerm GCLK]
+    set loads [lmap iterm [[$gclk getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set sinks [eco_flop_clocks [$gclk getNet]]
+    set before [eco_mean [lmap pin $sinks { eco_arrival $pin }]]
+    lassign [$gclk getAvgXY] ok gx gy
+    set units [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [eco_buffer $loads eco_gate_delay [expr {$gx / double($units)}] [expr {$gy / double($units)}]]
+      set loads [list [$delay findITerm A]]
+    }
+    puts [format "eco: %s: %d delay stages, %d registers from %.1f to %.1f ps" $gate_name $stages \
+      [llength $sinks] $before [eco_mean [lmap pin $sinks { eco_arrival $pin }]]]
+  }
+  eco_restore_parasitics
+  eco_port_report "after gate delays"
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock drivers
@@ -275,7 +386,37 @@ foreach inst [$block getInsts] {
 # Port registers later than the flip-flop mean by more than the margin sit on
 # leaves whose buffers hang at the end of a long wire. The leaf buffers of each
 # such wire get one repeater at their centre, fed from the net up the tree
-# that brings their flip-flops nearest the mean.
+# that brings their flip-flops nearest the mean. ECO_FEED_LEVELS nets up the
+# tree are tried (4 by default). With ECO_REPEATER_SPACING (um) the wire from
+# the feeding net's driver to the repeater is cut by further repeaters at
+# most that far apart, so that a feed from high up the tree is not one long
+# wire (run S6: a repeater at the end of 84 um took 68 ps).
+set feed_levels [expr {[info exists ::env(ECO_FEED_LEVELS)] ? $::env(ECO_FEED_LEVELS) : 4}]
+set repeater_spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] ? $::env(ECO_REPEATER_SPACING) : 0}]
+
+# Repeaters between the driver of net and the input pin of repeater, which is
+# connected to net. Returns the repeaters added.
+proc eco_feed_chain {net repeater spacing} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set driver [eco_driver $net]
+  set input [$repeater findITerm A]
+  if {$spacing <= 0 || $driver eq "NULL"} {
+    return {}
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$input getAvgXY] ok rx ry
+  set stages [expr {int(ceil([eco_distance $dx $dy $rx $ry] / double($spacing)))}]
+  set added {}
+  for {set k [expr {$stages - 1}]} {$k >= 1} {incr k -1} {
+    set x [expr {($dx + ($rx - $dx) * $k / double($stages)) / $units}]
+    set y [expr {($dy + ($ry - $dy) * $k / double($stages)) / $units}]
+    set stage [eco_buffer [list $input] eco_clock_repeater $x $y]
+    lappend added $stage
+    set input [$stage findITerm A]
+  }
+  return $added
+}
 set late_groups {}
 set mean [eco_flop_mean]
 foreach pin $port_clocks {
@@ -306,19 +447,31 @@ dict for {input_name leaves} $late_groups {
     lappend ys $y
   }
   set before [eco_mean [lmap pin $flops { eco_arrival $pin }]]
-  set best_spread [eco_spread $port_clocks $mean]
+  # With ECO_LEAF_METRIC = group only the port registers on these leaves
+  # decide; by default all port registers do, which a load high up the tree
+  # moves as a whole (the second round's tries read 1,180 to 1,920 ps outside
+  # for every feed, where the group itself came within 6 ps of the mean)
+  # ECO_LEAF_OFFSET_PS sets their target that far after the mean: the row
+  # input registers capture 660 ps of syndrome logic behind their ports and
+  # launch into the banks' index registers, and at the mean the first path
+  # missed by 24.6 ps (second round, first try), 88 ps after it the second
+  # by 21.5 ps (run S6).
+  set leaf_target [expr {$mean + ([info exists ::env(ECO_LEAF_OFFSET_PS)] ? $::env(ECO_LEAF_OFFSET_PS) : 0)}]
+  if {[info exists ::env(ECO_LEAF_METRIC)] && $::env(ECO_LEAF_METRIC) eq "group"} {
+    set group_ports [lmap pin $flops { if {[lsearch -exact $port_clocks $pin] >= 0} {set pin} else continue }]
+  } else {
+    set group_ports $port_clocks
+  }
+  set best_spread [eco_spread $group_ports $leaf_target]
   set units [$block getDbUnitsPerMicron]
-  set repeater [insert_buffer -load_pins $inputs -buffer_cell $clock_buffer \
-    -location [list [expr {[eco_mean $xs] / $units}] [expr {[eco_mean $ys] / $units}]] \
-    -buffer_name eco_clock_repeater -net_name eco_clock_repeater]
-  set repeater [sta::sta_to_db_inst $repeater]
-  [[$repeater getFirstOutput] getNet] setSigType CLOCK
+  set repeater [eco_buffer [lmap pin $inputs { sta::sta_to_db_pin $pin }] eco_clock_repeater \
+    [expr {[eco_mean $xs] / $units}] [expr {[eco_mean $ys] / $units}]]
   set repeater_input [$repeater findITerm A]
 
   # Wire and three nets above it
   set candidates {}
   set net [$block findNet $input_name]
-  while {$net ne "NULL" && [llength $candidates] < 4} {
+  while {$net ne "NULL" && [llength $candidates] < $feed_levels} {
     lappend candidates $net
     set driver [eco_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -331,9 +484,13 @@ dict for {input_name leaves} $late_groups {
   set best ""
   foreach candidate $candidates {
     eco_reconnect $repeater_input $candidate
-    set spread [eco_spread $port_clocks $mean]
-    puts [format "eco: leaves on %s from %s: flop mean %.1f ps, port registers %.1f ps outside" \
-      $input_name [$candidate getName] [eco_mean [lmap pin $flops { eco_arrival $pin }]] $spread]
+    set chain [eco_feed_chain $candidate $repeater $repeater_spacing]
+    set spread [eco_spread $group_ports $leaf_target]
+    puts [format "eco: leaves on %s from %s over %d repeaters: flop mean %.1f ps, port registers %.1f ps outside" \
+      $input_name [$candidate getName] [expr {[llength $chain] + 1}] [eco_mean [lmap pin $flops { eco_arrival $pin }]] $spread]
+    foreach stage $chain {
+      eco_bypass $stage
+    }
     if {$spread < $best_spread} {
       set best $candidate
       set best_spread $spread
@@ -341,13 +498,15 @@ dict for {input_name leaves} $late_groups {
   }
   if {$best eq ""} {
     eco_reconnect $repeater_input [$block findNet $input_name]
-    eco_remove_buffer $repeater
+    eco_bypass $repeater
     puts "eco: leaves on $input_name left as they were"
     continue
   }
   eco_reconnect $repeater_input $best
-  puts [format "eco: %d leaves moved from %s to a repeater on %s: flop mean %.1f -> %.1f ps, port registers %.1f ps outside %.1f ps" \
-    [dict size $leaves] $input_name [$best getName] $before [eco_mean [lmap pin $flops { eco_arrival $pin }]] $best_spread $mean]
+  set chain [eco_feed_chain $best $repeater $repeater_spacing]
+  puts [format "eco: %d leaves moved from %s to %d repeaters on %s: flop mean %.1f -> %.1f ps, port registers %.1f ps outside %.1f ps" \
+    [dict size $leaves] $input_name [expr {[llength $chain] + 1}] [$best getName] $before \
+    [eco_mean [lmap pin $flops { eco_arrival $pin }]] $best_spread $mean]
 }
 eco_restore_parasitics
 eco_port_report "after late leaves"
@@ -441,21 +600,42 @@ eco_timing "setup repair"
 repair_timing_helper -hold
 eco_timing "hold repair"
 
+# Buffers bypassed above
+foreach inst $eco_dangling {
+  set output [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+sta::delays_invalid
+puts "eco: [llength $eco_dangling] bypassed buffers deleted"
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-# Only new and resized cells move
+# Only new and resized cells move. With ECO_CELL_PAD, new cells keep that
+# many sites clear on each side, so that they leave the pins of untouched
+# neighbours their access points when only changed nets are routed again.
+set cell_pad [expr {[info exists ::env(ECO_CELL_PAD)] ? $::env(ECO_CELL_PAD) : 0}]
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $placed_before $name]} {
+    lappend new_cells [get_cells [$inst getName]]
   }
 }
+if {$cell_pad > 0 && [llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left $cell_pad -right $cell_pad
+}
 detailed_placement
+if {$cell_pad > 0 && [llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -482,6 +662,14 @@ foreach inst [$block getInsts] {
 }
 foreach net [eco_changed_nets] {
   dict set touched [$net getName] 1
+}
+set moved_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend moved_insts $name
+  }
 }
 set removed [expr {[dict size $placed_before] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route again"
@@ -522,10 +710,7 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   exit
 }
 
-source_step_tcl PRE DETAIL_ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source $::env(FECD_SCRIPTS)/eco_incremental.tcl
 
 # ------------------------------------------------------------------------------
 # Fill and write

@@ -121,6 +121,29 @@ foreach pin [get_pins -quiet [get_fanin -to $port_outputs -startpoints_only -fla
 }
 set balance_corner [lindex $::env(CORNERS) 0]
 
+# The ends of the top's own scan chains are port registers to sign-off too,
+# which reads scan_in and scan_out as data ports in mode func (run T11: a
+# chain head 64.6 ps early of the mean). They are left out of the branch
+# balance, where one head would move its whole branch, and taken by the
+# outlier step below.
+set scan_heads {}
+foreach pin [get_pins -quiet [get_fanout -from [get_ports -quiet scan_in*] -endpoints_only -flat]] {
+  set inst [sta::sta_to_db_inst [get_cells -of $pin]]
+  if {![dict exists $port_registers $inst]} {
+    dict set scan_heads $inst 1
+  }
+}
+# and the last register of each chain, ahead of scan_out
+foreach pin [get_pins -quiet [get_fanin -to [get_ports -quiet scan_out*] -startpoints_only -flat]] {
+  if {[get_property $pin direction] eq "input"} {
+    set inst [sta::sta_to_db_inst [get_cells -of $pin]]
+    if {![dict exists $port_registers $inst]} {
+      dict set scan_heads $inst 1
+    }
+  }
+}
+puts "eco: [dict size $port_registers] data port registers, [dict size $scan_heads] further scan chain ends"
+
 # Arrival of each branch's port registers at the first corner
 proc eco_branch_ports {} {
   # Arrivals are read from the search, which a slack query brings up to date
@@ -296,6 +319,114 @@ eco_timing "clock"
 report_checks -path_delay min -fields {slew cap} -digits 1 -group_path_count 3
 
 # ------------------------------------------------------------------------------
+# Port registers apart from the mean
+# ------------------------------------------------------------------------------
+
+# With ECO_OUTLIER_PS, a port register clocked earlier than that before the
+# mean of all the top's registers (the mean that sign-off's port skew counts
+# from), or later than ECO_OUTLIER_LATE_PS after it, moves its clock pin to
+# the clock net nearby (driver within ECO_OUTLIER_REACH_UM, twice that for a
+# late one) whose registers lie nearest the mean. An early one with no such
+# net nearer takes delay stages of its own in front of its clock pin. Branch
+# delays move whole branches; this moves single registers, such as a scan
+# chain head on an early lane branch (run T11: nine port registers over the
+# limit, two chain heads up to 64.6 ps early of the mean of 611.3 ps and
+# seven late registers of the north band and lane 1).
+if {[info exists ::env(ECO_OUTLIER_PS)]} {
+  sta::worst_slack_cmd max
+  # Clock nets driven by a buffer, with the arrivals of their registers. A
+  # register that joins a net takes about their mean, so the choice needs no
+  # trial timing of the top.
+  set leaf_nets {}
+  set all_arrivals {}
+  dict for {inst pin} $::top_register_pins {
+    set arrival [clock_arrival $pin]
+    if {![dict exists $arrival $::balance_corner]} {
+      continue
+    }
+    lappend all_arrivals [dict get $arrival $::balance_corner]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [eco_driver $net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaf_nets $net [dict get $arrival $::balance_corner]
+    }
+  }
+  set centre [mean $all_arrivals]
+  set reach [expr {$::env(ECO_OUTLIER_REACH_UM) * $units}]
+  puts [format "eco: outliers: mean of %d registers %.1f ps" [llength $all_arrivals] $centre]
+  set moved 0
+  set delayed 0
+  dict for {inst one} [dict merge $::port_registers $::scan_heads] {
+    if {![dict exists $::top_register_pins $inst]} {
+      continue
+    }
+    set pin [dict get $::top_register_pins $inst]
+    set arrival [clock_arrival $pin]
+    if {![dict exists $arrival $::balance_corner]} {
+      continue
+    }
+    set arrival [dict get $arrival $::balance_corner]
+    if {$centre - $arrival <= $::env(ECO_OUTLIER_PS) && $arrival - $centre <= $::env(ECO_OUTLIER_LATE_PS)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set home [$iterm getNet]
+    lassign [$iterm getAvgXY] ok px py
+    set best $home
+    set best_error [expr {abs($arrival - $centre)}]
+    # A late register has no stage to lose, so it looks twice as far
+    set distance [expr {$arrival > $centre ? 2 * $reach : $reach}]
+    dict for {net arrivals} $leaf_nets {
+      lassign [[eco_driver $net] getAvgXY] ok x y
+      if {$net eq $home || abs($x - $px) + abs($y - $py) > $distance} {
+        continue
+      }
+      set error [expr {abs([mean $arrivals] - $centre)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $home && $best_error <= $::env(ECO_OUTLIER_PS)} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "eco: port register %s at %.1f ps: clock from %s, whose registers lie %.1f ps from the mean" \
+        [$inst getName] $arrival [$best getName] $best_error]
+      continue
+    }
+    # A late register with no earlier net in reach stays. Clock buffers of
+    # their own fed from further up the tree (and, on a first try, whole
+    # leaves moved up) overshot by up to 95 ps and made hold misses of 80 to
+    # 131 ps on the base top (second round, tries before run 26).
+    if {$arrival > $centre} {
+      puts [format "eco: port register %s at %.1f ps: no earlier clock net within reach" [$inst getName] $arrival]
+      continue
+    }
+    # Delay stages of its own, to about 10 ps short of the mean
+    set stages [expr {max(1, int(round(($centre - 10.0 - $arrival) / $stage_delay)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [eco_sta_pin $iterm] -buffer_name clkdelay_eco_port \
+        -net_name clkdelay_eco_port_net -location [list [expr {$px / double($units)}] [expr {$py / double($units)}]]]
+      [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+    }
+    incr delayed
+    puts [format "eco: port register %s at %.1f ps: %d delay stages of its own" [$inst getName] $arrival $stages]
+  }
+  puts "eco: $moved port registers moved to another clock net, $delayed delayed, [eco_estimate_changed] changed nets estimated"
+  sta::worst_slack_cmd max
+  dict for {inst one} [dict merge $::port_registers $::scan_heads] {
+    if {[dict exists $::top_register_pins $inst]} {
+      set arrival [clock_arrival [dict get $::top_register_pins $inst]]
+      if {[dict exists $arrival $::balance_corner] && ($centre - [dict get $arrival $::balance_corner] > $::env(ECO_OUTLIER_PS)
+          || [dict get $arrival $::balance_corner] - $centre > $::env(ECO_OUTLIER_LATE_PS))} {
+        puts [format "eco: port register %s still at %.1f ps" [$inst getName] [dict get $arrival $::balance_corner]]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -376,6 +507,7 @@ eco_timing "slew buffers"
 
 repair_timing_helper -setup
 eco_timing "setup repair"
+report_checks -path_delay max -fields {slew cap} -digits 1
 
 repair_timing_helper -hold
 eco_timing "hold repair"
@@ -467,53 +599,6 @@ puts "eco: $unguided of [dict size $touched] changed nets without route guides"
 if {$unguided > 0} {
   error "eco: changed nets without route guides"
 }
-# A new cell beside an untouched pin can leave that pin without access for
-# its old wire, and the router then stops (DRT-1231). The nets of every cell
-# in the same row within the given distance of a new or moved cell are routed
-# again too, and twice that distance on a second try.
-proc eco_neighbour_nets {distance} {
-  set block [ord::get_db_block]
-  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
-  set bin 5000
-  set bins {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-  }
-  set nets {}
-  foreach name $::moved_insts {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] + 1}]
-    set y1 [expr {[$box yMax] - 1}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach other [dict get $bins $bx,$by] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1
-              || [[$other getMaster] isBlock]} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-              dict set nets $net 1
-            }
-          }
-        }
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  return [dict size $nets]
-}
-
 write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
   exit
@@ -523,24 +608,7 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   source $::env(FECD_SCRIPTS)/eco_route.tcl
   exit
 }
-puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
-
-# Pin access of every cell before the hours of detailed routing
-source_step_tcl PRE DETAIL_ROUTE
-if {[catch {pin_access} message]} {
-  error "eco: pin access fails ahead of detailed routing ($message)"
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed routing stopped ($message), [eco_neighbour_nets [expr {2 * $::env(ECO_NEIGHBOUR_UM)}]] more nets to route again"
-  detailed_route {*}$route_args
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-}
+source $::env(FECD_SCRIPTS)/eco_incremental.tcl
 
 # ------------------------------------------------------------------------------
 # Fill and write
