@@ -25,9 +25,11 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # when it is 6_final. The tops take the slice's views and GDS from its
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
-# Levels in ECO2_LEVELS take a second round on the first round's layout.
-ECO2_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))
+# Levels in ECO2_LEVELS take a second round on the first round's layout,
+# and those in ECO3_LEVELS a third on the second's.
+ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
+ECO3_LEVELS   ?= fecd_slice
+variant        = $(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
