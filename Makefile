@@ -27,7 +27,7 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
 # and those in ECO3_LEVELS a third on the second's.
-ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
+ECO2_LEVELS   ?= fecd_slice fecd
 ECO3_LEVELS   ?= fecd_slice
 variant        = $(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))

@@ -1,19 +1,19 @@
 name,figure,value
 fecd,bench_latency_cycles,473
 fecd,bench_throughput_gbps,230.4
-fecd,cell_area_um2,4648.99
+fecd,cell_area_um2,4701.42
 fecd,core_area_um2,252040
 fecd,die_area_um2,254276
 fecd,excepted_endpoints,820
 fecd,exceptions,14
-fecd,hold_slack_ns,-0.007572
+fecd,hold_slack_ns,0.00678
 fecd,max_delays_ns,11
 fecd,period_ns,1
-fecd,power_mw,74.042
-fecd,setup_slack_ns,-0.018492
+fecd,power_mw,283.298
+fecd,setup_slack_ns,-0.04141
 fecd,synth_cells,11866
 fecd,timed_endpoints,25456
-fecd,wire_length_um,873034
+fecd,wire_length_um,872512
 fecd_revb,bench_latency_cycles,473
 fecd_revb,bench_throughput_gbps,230.4
 fecd_revb,cell_area_um2,4828.58
@@ -31,15 +31,15 @@ fecd_revb,timed_endpoints,25456
 fecd_revb,wire_length_um,982663
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
-fecd_slice,cell_area_um2,8864.3
+fecd_slice,cell_area_um2,8879.05
 fecd_slice,core_area_um2,38489.8
 fecd_slice,die_area_um2,39393.5
 fecd_slice,excepted_endpoints,0
 fecd_slice,exceptions,2
-fecd_slice,hold_slack_ns,0.003116
+fecd_slice,hold_slack_ns,0.00399
 fecd_slice,period_ns,1
-fecd_slice,power_mw,52.2662
-fecd_slice,setup_slack_ns,-0.042806
+fecd_slice,power_mw,52.295
+fecd_slice,setup_slack_ns,-0.030263
 fecd_slice,synth_cells,62570
 fecd_slice,timed_endpoints,30886
-fecd_slice,wire_length_um,648110
+fecd_slice,wire_length_um,648411

@@ -11,63 +11,64 @@ built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 
 ![fecd routed](doc/pictures/fecd_6_final.png)
 
-*fecd routed after its ECO (run 23): four hardened slices in a row over
-their SRAM pairs, the input register in the south-west corner beside its
-pins, the input bus running east under the slices, the output stage in the
-north band. Fill is left out. The slice (run 22) and Rev B (run 24) after
-their ECO, and the placed tops, are in doc/pictures/.*
+*fecd routed after its second ECO round (run 26): four hardened slices in
+a row over their SRAM pairs, the input register in the south-west corner
+beside its pins, the input bus running east under the slices, the output
+stage in the north band. Fill is left out. The slice after its third round
+(run 27), Rev B after its first (run 24), and the placed tops are in
+doc/pictures/.*
 
 **Status: not signed off.** Every level was rebuilt from commit 4742586
-(runs 19 to 21, runs/09-rebuild.rst) and then taken through its ECO stage
-once, with every net routed again after the edits (runs 22 to 24,
-runs/10-routed-eco.rst, scripts of commit 5867b8f). The layouts that
-sign-off reads are these ECO layouts. The figures below
-are from the runs in runs/README.rst at the commits they name. RTL freeze
-is declared at commit b179396 (section 9.2 of the specification).
+(runs 19 to 21, runs/09-rebuild.rst) and then taken through ECO rounds on
+its routed database: a first round with every net routed again (runs 22
+to 24, runs/10-routed-eco.rst), then rounds that route only the changed
+nets among the old wires (runs 25 to 27, runs/11-second-round.rst,
+scripts of commits 3c59add and 6913c41). The layouts that sign-off reads
+are the slice's third round (run 27), the base top's second round (run
+26) and Rev B's first round (run 24), each top with the run 27 slice. The
+figures below are from the runs in runs/README.rst at the commits they
+name. RTL freeze is declared at commit b179396 (section 9.2 of the
+specification).
 
-No level fails a check outright. The slice's whole run (S6) reads OPEN
-with 23 checks passing (DRC, LVS, IR drop, equivalence, gate simulation
-and mutants among them); `rtl` is a tool row, and slack, clocks and
-electrical are open: setup misses by 42.8 ps on 139 endpoints (from 58.7 ps
-on 879), port register skew is 86.8 ps and 15 pins are over the slew
-limit. The base top (T11, every check but `drc` and `mutants`) misses setup
-by 18.5 ps on 22 reset-to-counter endpoints (from 72.1 ps), hold by 7.6 ps
-on two endpoints (from 33.1 ps), and port register skew on nine scan chain
-heads; its clock slew passes and 12 pins are over the slew limit (from
-320). Rev B (T12) now passes clock slew and hold at SS, with port register
-skew on one register and 12 slew pins (from 344), but hold at FF rose to
-44.6 ps on 150 endpoints and one slice reset input misses setup by 34.8 ps,
-where run 21 had passed setup. The tops' `levels` check stays open while
-the slice is not PASS.
-
-DRC of both tops' ECO layouts was run on its own with `--only drc` (runs
-T11d and T12d, figures in the table). `mutants` judges only the RTL and
-bench, which are unchanged since runs M4 and M5, and was run on the slice
-(S6).
+The slice's whole run (S8) passes 24 checks, among them `rtl` (no longer a
+tool row: it passes on this layout), `clocks` (port register skew 31.3 ps,
+clock slew 52.6 ps), hold at every corner, DRC, LVS, IR drop, equivalence,
+gate simulation and mutants. Open are setup, which misses by 30.3 ps on 22
+endpoints from the control registers into the window banks (from 42.8 ps
+on 139 in S6), and 6 pins over the slew limit at SS. Its verdict reads
+FAIL only because the clocks row in signoff/pending had nothing left to
+cover; the row is now taken out. The base top (T13, every check but `drc`
+and `mutants`, with T13l for LVS) passes hold at every corner, slew, IR
+drop and LVS. Setup misses by 41.4 ps on 2 endpoints where lane 1 feeds
+its slice's row inputs: the slice of run 27 captures them about 70 ps
+earlier than the run 25 slice the round was repaired against, with whose
+views the same layout read +3.3 ps (T13a). Port register skew is 60.8 ps
+on 11 late registers at SS. RB_STATUS The tops' `levels` check stays open
+while the slice is not PASS.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -42.8 ps WNS, -1.57 ns TNS, 139 endpoints (late row input registers, drain data branch early) | S6, run 22 |
-| Hold, slice | >= 0 at every corner | passes (+3.1 ps worst, FF) | S6, run 22 |
-| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -18.5 ps WNS, 22 endpoints (reset synchronizer to the event counters) | T11, run 23 |
-| Hold, fecd | >= 0 at every corner | -7.6 ps SS, -5.9 ps FF (2 endpoints each), TT passes | T11, run 23 |
-| Core clock at SS, fecd_revb | 1.0 ns | -34.8 ps WNS, 1 endpoint (lane 3's slice reset) | T12, run 24 |
-| Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T12, run 24 |
-| Flat timing, fecd | setup and hold >= 0 | -42.5 ps setup (the slices' own miss), -22.6 ps hold at SS and -10.7 ps at FF (slice event outputs into the north band) | make flat-timing-fecd, run 23 |
-| Flat timing, fecd_revb | setup and hold >= 0 | -42.5 ps setup (the slices' own miss), hold +6.3 ps at SS and -44.6 ps at FF (the misses of T12) | make flat-timing-fecd_revb, run 24 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S6); fecd LVS and IR drop pass (T11), DRC passes (T11d); Rev B LVS and IR drop pass (T12), DRC passes (T12d) | S6, T11, T11d, T12, T12d |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -30.3 ps WNS, -0.25 ns TNS, 22 endpoints (control registers to the window banks' syndrome registers) | S8, run 27 |
+| Hold, slice | >= 0 at every corner | passes (+4.0 ps worst, FF) | S8, run 27 |
+| Port register skew, slice | within 50 ps of the mean | 31.3 ps at SS | S8, run 27 |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -41.4 ps WNS, 2 endpoints (lane 1 row data into its slice, with the run 27 slice); +3.3 ps with the run 25 slice (T13a) | T13, run 26 |
+| Hold, fecd | >= 0 at every corner | passes (+6.8 ps worst, FF) | T13, run 26 |
+| Port register skew, fecd | within 50 ps of the mean | 60.8 ps at SS (11 late registers); TT and FF pass | T13, run 26 |
+RB_ROWS| Flat timing, fecd | setup and hold >= 0 | -30.0 ps setup (the slices' own miss), hold +3.9 ps at SS and -2.5 ps at FF on one endpoint (slice 2's dec_data[21] into the north band, where the views read hold as met) | make flat-timing-fecd, runs 26 and 27 |
+| Flat timing, fecd_revb | setup and hold >= 0 | FLAT_REVB | make flat-timing-fecd_revb, runs 24 and 27 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC DRC_FECD; Rev B RB_DRC | S8, T13, T13l, T13d, T14 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S6, T11, T12 |
-| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S6, T11, T12 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S6 |
-| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,122 routed | S5 (synthesis), run 22 (floorplan check) |
-| SLVT share | <= 28% | 21.2% of slice cells routed; 4.6% of the base top's | run 22, run 20 (floorplan check) |
-| Slice utilization | 48% on the final layout | 47.6% routed, core 138.7 x 277.6 um | run 22 (floorplan check) |
+| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S8, T13, T14 |
+| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S8, T13, T14 |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S8 |
+| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,281 routed | S8 (synthesis), run 27 (floorplan check) |
+| SLVT share | <= 28% | 21.2% of slice cells routed; 4.4% of the base top's | runs 27 and 26 (floorplan check) |
+| Slice utilization | 48% on the final layout | 47.6% routed, core 138.7 x 277.6 um | run 27 (floorplan check) |
 | Die | goal from the slice outline | fecd 640.7 x 396.9 um (0.254 mm2), fecd_revb 640.7 x 384.9 um (0.247 mm2) | runs 20, 21 |
-| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 20 |
+| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 26 |
 | Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 23, 24 |
 
 ## Closed and open
@@ -81,69 +82,62 @@ Closed in this state of the repository:
 - Self-checking top-level testbench with twelve runs at every level (tb/),
   all passing; coverage above 90% and in CI. Mutants pass at every level.
 - Every level built from one commit (4742586) in a clean build folder, in
-  order, to GDS (runs 19 to 21), and then through its ECO stage on the
-  routed database with the extracted parasitics, with every net routed
-  again from fresh guides and no routing violation left (runs 22 to 24,
-  `make LEVEL-eco`, routing alone `make LEVEL-eco-route`).
-- Slice views written from its ECO layout one corner a session
-  (`make fecd_slice-eco-views`), with setup arcs for a 100 ps input edge and
-  that edge as each input's limit. The tops take the slice's views and GDS
-  from its ECO layout.
-- A whole `signoff` run of the slice (S6) with its figures in
-  runs/signoff.csv, and every check of both tops on their ECO layouts
-  (T11 and T12 for all but `drc` and `mutants`, T11d and T12d for `drc`).
+  order, to GDS (runs 19 to 21), then through ECO rounds on the routed
+  database with the extracted parasitics: a first round with every net
+  routed again (runs 22 to 24, `make LEVEL-eco`), and rounds that route
+  only the changed nets and their neighbours among the old wires (slice
+  runs 25 and 27, `make fecd_slice-eco2` and `make fecd_slice-eco3`; base
+  top run 26, `make fecd-eco2`), each with no routing violation left.
+- Slice views written from its final layout one corner a session
+  (`make fecd_slice-eco3-views`), with setup arcs for a 100 ps input edge
+  and that edge as each input's limit. The tops take the slice's views and
+  GDS from its final layout (ECO3_LEVELS).
+- Whole `signoff` runs of the slice (S7 on run 25, S8 on run 27) with their
+  figures in runs/signoff.csv, and every check of the base top on run 26
+  but `drc` and `mutants` (T13, LVS in T13l), and of Rev B on run 24 (T14).
+- The slice's `rtl` check passes on run 27, so its tool row is closed.
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
   in Icarus (`make xsim`), flat timing across the hierarchy
   (`make flat-timing-TOP`), the floorplan check (`make check-final-LEVEL`),
   and the slice's pin swap check (`make pin-swaps-fecd_slice`, self-test
-  `make pin-swaps-selftest`). On runs 22 to 24 the floorplan check and the
-  scan shift simulation pass at every level, the pin swap
-  check passes on the slice (96 swaps, each keeping its cell's function),
-  and flat timing reads the figures in the table above.
+  `make pin-swaps-selftest`). On the final layouts the floorplan check and
+  the scan shift simulation pass on the slice (run 27) and the base top
+  (run 26), the pin swap check passes on the slice (107 swaps, each
+  keeping its cell's function), and flat timing reads the figures in the
+  table above. OWN_REVB
 - `make signoff` (builds in order, then the three sign-off runs and the own
   checks side by side) and `make handoff`.
 
 Open (each sign-off item in signoff/pending with its figure):
-- Slice setup (-42.8 ps, 139 endpoints) and port register skew (86.8 ps):
-  the row input registers hang on late leaves at the end of a long clock
-  wire, and the drain's data branch is clocked 96 ps ahead of the leaf
-  that launches u_drain.source. Next: delay the drain data clock gate by
-  about 40 ps and feed the row input leaves from the level above. 15 pins
-  are over the slew limit.
-- Slice `rtl`: a tool row. The check fails on function-preserving input
-  pin swaps of timing repair; with them put back it passes. Standing in:
-  `equiv`, the check's pass on the placed slice (run R2) and
-  `make pin-swaps-fecd_slice`, which proves each of the 96 swaps by truth
-  table. Pin swapping was not turned off, since that would trade timing
-  for the check.
-- Base top: setup -18.5 ps on the reset synchronizer's path to the event
-  counters, which lost 45 ps when every net was routed again after the
-  ECO; hold on two endpoints; port register skew on nine scan chain heads,
-  which the ECO's branch balance does not count; 12 slew pins.
-- Rev B: setup on lane 3's slice reset (-34.8 ps), hold at FF on 150
-  endpoints (SRAM write data, lane to lane), which its ECO read as met
-  before routing; the cause is not yet found. Port register skew on one
-  scan chain head, 12 slew pins.
-- A second ECO round on the base top (`make fecd-eco2`, routing only the
-  changed nets) read +6.7 ps setup before routing, but was stopped for
-  time after its first routing pass; ECO2_LEVELS stays empty.
+- Slice setup (-30.3 ps, 22 endpoints, from u_control.loading into the
+  window banks' syndrome registers) and 6 slew pins at SS. The third round
+  read +20.1 ps and no slew miss before routing; where the difference
+  comes from is not yet found.
+- Base top: setup -41.4 ps on 2 endpoints into lane 1's slice row inputs,
+  which the run 27 slice captures earlier than the run 25 slice the round
+  was repaired against; port register skew 60.8 ps on 11 late registers of
+  the north band and lane 1 at SS, where no earlier clock net lies near
+  them. DRC of run 26: DRC_OPEN
+- RB_OPEN
 - The tops' `levels` check stays open while the slice's run is not PASS.
-- Reproducibility: runs 19 to 24 were built by their stage targets with
-  the thread counts in runs/README.rst (notes 10 and 11), not by one
-  `make signoff`, which would use 4 threads and so place and route
-  differently, and would build the tops on the ECO slice's views where runs
-  20 and 21 used run 19's. A clean `make signoff` has not been run as one
-  invocation: the three levels with their ECO stages took about 7 hours of
-  flow and sign-off here.
+- Reproducibility: runs 19 to 27 were built by their stage targets with
+  the thread counts in runs/README.rst, not by one `make signoff`, which
+  would use 4 threads and so place and route differently, and would build
+  the tops' ECO rounds on the final slice's views where runs 23 and 24
+  used those of run 19 and run 26 those of run 25. A clean `make signoff` has not been run
+  as one invocation: the three levels with their ECO rounds took about 9
+  hours of flow and sign-off here, more than one session.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
   (specification, section 9.2).
 - Hold at the slice outputs is optimistic in the views, whose
-  clock-to-output arcs carry one value for early and late; flat timing of
-  run 23 reads -22.6 ps on slice event outputs into the north band, where
-  the top's own run passes them.
+  clock-to-output arcs carry one value for early and late; flat timing
+  reads the slice and the top together (figures in the table).
+- Between an ECO round's figures before routing and sign-off's after it,
+  20 to 50 ps of setup were lost on paths that the round changed (runs 25
+  to 27), although the old wires stay; the cause is not yet found.
 
 ## Building and testing
 
@@ -173,8 +167,9 @@ coverage and the slice's placement take most of it.
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
 variant eco, with `make LEVEL-eco-route` for its routing alone; ECO_LEVELS
-names the levels whose sign-off layout it is, and ECO2_LEVELS those that
-take a second round, `make TOP-eco2`), `make pin-swaps-fecd_slice`, `make report-LEVEL REPORT_STAGE=...`
+names the levels whose sign-off layout it is, ECO2_LEVELS those that take
+a second round, `make LEVEL-eco2`, and ECO3_LEVELS those that take a
+third, `make fecd_slice-eco3`), `make pin-swaps-fecd_slice`, `make report-LEVEL REPORT_STAGE=...`
 (timing of a stage), `make signoff`, `make handoff`, `make pictures`, and
 `python3 model/gen_cases.py` to regenerate the cases. NUM_CORES sets the
 threads of a flow run (default 4).
