@@ -460,6 +460,21 @@ stage. A net not driven by a buffer gets a buffer for each group, or one
 beside a distant group. This mends the Wishbone register tree, whose leaves
 spread over 80 um.
 
+Further ECO rounds (``make LEVEL-eco2``, ``make fecd_slice-eco3``) start
+from the previous round's routed layout and route only the changed nets,
+and the nets of cells within 1 um of a new or moved cell in its row, among
+the old wires; new cells keep one site clear on each side. Routing every
+net again had cost 45 to 64 ps of the first round's repair. In the slice,
+such a round can delay a clock gate's branch by clock buffers in series
+behind the gate, and feed late leaves from up to six levels up the tree
+over repeaters at most 30 to 50 um apart, judged by the port registers on
+those leaves. At a top, a port register that stands more than 35 ps early
+of the mean of all the top's registers, the mean from which sign-off's port
+skew counts, moves to a clock net nearby whose registers lie nearer the
+mean, or takes delay stages of its own. The scan chains' first and last
+registers count among the port registers, since sign-off reads scan_in
+and scan_out as data ports in mode func.
+
 The slice enters the tops' timing through its Liberty views, which are
 written from the routed slice one corner a session. write_timing_model
 assumes an ideal edge at every input and removes the derates, so a view

@@ -13,9 +13,10 @@ the old wires: only the nets that an edit changed, and the nets of the
 cells beside a new or moved cell (within 1 um in its row), lose their
 wires, and the detailed router routes them among the rest
 (flow/scripts/eco_incremental.tcl, shared by both ECO scripts; new cells
-keep a site clear on each side). Each level's layout is the flow variant
-eco2 (eco3 for the slice's third round), built by ``make fecd_slice-eco2``,
-``make fecd_slice-eco3``, ``make fecd-eco2`` and ``make fecd_revb-eco2``.
+keep a site clear on each side). Each round writes the flow variant eco2
+(eco3 for the slice's third round), built by ``make fecd_slice-eco2``,
+``make fecd_slice-eco3``, ``make fecd-eco2`` and ``make fecd_revb-eco2``;
+Rev B's round left no layout.
 
 Slice, run 25 (second round)
 ============================
@@ -34,9 +35,10 @@ at the end of a long wire from clkbuf_2_0_0_clk_regs. The second round:
   those leaves against a target 30 ps after the mean;
 - repairs slew, setup (20 ps margin) and hold (15 ps margin).
 
-Three tries stopped before repair on EST-0104 (inconsistent parasitics
-state): nets deleted or edited in the database stay in the estimator's
-list of nets to update, and the repair refuses to start. Buffers are now
+Three tries stopped on EST-0104 (inconsistent parasitics state), one in
+the gate delay step and two at the start of repair: nets deleted or
+edited in the database stay in the estimator's list of nets to update,
+and the next buffer insertion or repair refuses to start. Buffers are now
 bypassed during the trials and deleted after repair, the round's own
 buffers are made in the database, and each reading of the extracted
 parasitics starts from a full estimate.
@@ -112,6 +114,13 @@ registers stay where they are. Detailed routing of the 4,620 nets
 reported 9,847 violations after its first pass (the count the slice's
 round reported too) and ended with none, in 38 minutes at 6 threads
 (17.7 GB peak).
+
+Sign-off of run 26 with the views of run 25's slice, against which it was
+repaired (run T13a, ``--only slack,clocks,electrical``), passed slack and
+electrical: setup +3.3 ps, hold +9.1 ps at FF, no slew pin over its
+limit. Port register skew read 60.8 ps at SS on 11 late registers (word_start
+at 672.3 ps against a mean of 611.5 ps). TT and FF passed, as did clock
+slew (58.9 ps at TT).
 
 Slice, run 27 (third round)
 ===========================
@@ -191,3 +200,94 @@ With a slice whose row input registers capture about 70 ps earlier, paths
 from the tops into its row inputs lose that much setup. The tops were
 repaired against run 25's views (runs 26 and 28), so they are timed here
 with run 27's views, as sign-off reads them.
+
+Base top with the run 27 slice (T13)
+====================================
+
+Run T13 (``signoff run signoff/fecd.toml``, every check but ``drc`` and
+``mutants``, ``-j 2 --record``) timed run 26 with the run 27 slice's
+views:
+
+::
+
+   FAIL  lvs          1 of 3 items passed
+         fail gds/cells: 1 cells differ between the GDS and the database: fecd_slice is not drawn as in its library
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.04141 ns (at least 0), g_lane[1].u_deint.row_data[34]$_DFF_P_/QN to g_lane[1].u_slice/row_data[34]; 2 of 12400 endpoints miss, by 0.05513 ns in all
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.060828 ns (at most 0.05), word_start$_SDFF_PN0_/CLK at 0.6723, mean 0.6115; 11 of 1305 port registers over
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row fecd:electrical: remove the row
+
+Run 26's GDS had been merged with run 25's slice. Merged again with run
+27's (``do-gds`` with the final slice), LVS passes (run T13l, 559 s). The
+electrical row was taken out of signoff/pending. Hold passes at every
+corner (+6.8 ps at FF). The two setup misses are lane 1's row data into
+its slice: run 27's slice captures its row inputs about 70 ps earlier
+than run 25's. Flat timing of run 26 with run 27's slice (run F4) reads
+the slice's own miss (-30.0 ps) as the worst setup, +3.9 ps hold at SS
+and -2.5 ps at FF on slice 2's dec_data[21] into the north band, where
+the views read hold as met. The floorplan check (utilization 69.5%, SLVT
+4.4%, channel 9.98 um) and the scan shift simulation of all 20 chains
+pass on run 26.
+
+Rev B, run 28 (second round, stopped)
+=====================================
+
+Rev B's second round (``make fecd_revb-eco2``, 8 threads, run 25's slice
+views) points at the cause of run 24's hold misses at FF. The first
+round's leaf split had hung new clock leaf buffers on their parent net,
+whose edge reaches 0.356 ns at FF at those buffers' inputs
+(clkleaf_eco33525/A in T12 and T14). The second round's slew step split
+one net with slew misses into groups with 11 buffers, and with that, hold
+at FF went from -44.6 to -9.4 ps and setup from -36.4 to +7.0 ps, before
+repair:
+
+::
+
+   eco: timing after loading
+   eco: slow  setup WNS   -36.4 TNS     -44.6  hold WNS     6.3 TNS       0.0 ps
+   eco: fast  setup WNS   253.2 TNS       0.0  hold WNS   -44.6 TNS   -3251.8 ps
+   eco: port register u_fecd.g_lane\[3\].u_deint.row_data\[46\]$_DFF_P_ at 526.8 ps: 2 delay stages of its own
+   eco: 1 nets with slew misses, 11 buffers, 168 changed nets estimated
+   eco: timing after slew buffers
+   eco: slow  setup WNS     7.0 TNS       0.0  hold WNS     6.3 TNS       0.0 ps
+   eco: fast  setup WNS   253.2 TNS       0.0  hold WNS    -9.4 TNS     -17.4 ps
+   eco: timing after placement
+   eco: slow  setup WNS    11.3 TNS       0.0  hold WNS    20.2 TNS       0.0 ps
+   eco: fast  setup WNS   253.2 TNS       0.0  hold WNS    17.9 TNS       0.0 ps
+   eco: 410 cells added, 12 resized or moved, 0 removed, 765 nets to route again
+
+Its detailed routing then stopped on a pin
+without access, routed the neighbours at twice the distance again, and
+stopped a second time:
+
+::
+
+   [ERROR DRT-1231] Pin u_fecd.g_lane\[1\].u_deint.lane_data\[125\]$_DFF_P_/D does not have access point
+
+There was no time for a third try, so Rev B's layout stays run 24. Its
+GDS was merged again with run 27's slice, and run T14 (every check but
+``drc`` and ``mutants``) read setup -49.2 ps on 5 endpoints into lane 1's
+slice, hold -8.6 ps at TT and -44.6 ps at FF on 150 endpoints, and 12 slew
+pins at SS. LVS, IR drop, routing, rtl and the benches pass. Flat timing
+(run F4) reads -31.5 ps setup on the same lane 1 path into the slice,
++6.3 ps hold at SS and -44.6 ps at FF. The floorplan check passes against
+run 26 (Rev B's pins at the base coordinates).
+
+What is left
+============
+
+- Slice: 22 setup endpoints (-30.3 ps) from the control registers, and 6
+  slew pins. Each round read 20 to 50 ps more setup before routing than
+  sign-off read after it, on paths the round had changed, although only
+  the changed nets were routed again. The next step is to compare the
+  round's parasitics of those nets with sign-off's extraction before the
+  next repair.
+- Both tops: repair against the run 27 slice's views, whose row inputs
+  now need about 70 ps more setup from the lanes; the base top's late port
+  registers in the north band and lane 1, which want their branch delay
+  stages of the first round taken back rather than single moves.
+- Rev B: route its second round, with wider spacing around new cells or
+  the failing pin's neighbours routed again at a larger distance, then
+  sign it off with DRC.

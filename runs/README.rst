@@ -50,6 +50,10 @@ utilization counts cells, taps and macros over the core.
    22    5867b8f     fecd_slice  ECO        -42.8     -1,567      +3.1      -           0      -            -
    23    5867b8f     fecd        ECO        -18.5     -207        -7.6      -           0      -            -
    24    5867b8f     fecd_revb   ECO        -34.8     -35         -44.6     -           0      -            -
+   25    3c59add     fecd_slice  ECO 2      -32.0     -2,060      -7.4      -           0      -            47.6%
+   26    3c59add     fecd        ECO 2      -41.4     -55         +6.8      -           0      -            69.5%
+   27    6913c41     fecd_slice  ECO 3      -30.3     -245        +4.0      -           0      8,991        47.6%
+   28    3c59add     fecd_revb   ECO 2      stopped   -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -93,6 +97,18 @@ tops' ECO read run 19's slice views, and their GDS was merged with run 22's
 slice. The slice ECO ran with 8 threads, the tops' with 6 (Rev B's
 placement part with 4). Their timing is sign-off's (runs S6, T11 and T12),
 hold the worst of the three corners, and DRC is the router's count.
+
+Note 12: runs 25 to 28 are ECO rounds that route only the changed nets
+and their neighbours among the old wires (runs/11-second-round.rst). Run
+25 is the slice's second round on run 22 and run 27 its third on run 25,
+both with 8 threads; run 26 is the base top's second round on run 23 and
+run 28 Rev B's on run 24, with 6 and 8 threads, both with run 25's slice
+views. Run 28 stopped twice in detailed routing on a pin without access
+(DRT-1231) and left no layout. Their timing is sign-off's (runs S7, T13
+with the run 27 slice, and S8), hold the worst of the three corners, and
+DRC is the router's count. Run 26's GDS was merged again with the run 27
+slice before its LVS (run T13l) and DRC (run T13d), and run 24's likewise
+before T14.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -217,6 +233,45 @@ The testbench and mutant runs are recorded in the same way.
    CI9   5867b8f     .ci/run on a clean clone             9 passed, 0 failed, 1,701 s with 4 threads
                                                           beside two DRC runs
    CI10  e4e045d     .ci/run on a clean clone             9 passed, 0 failed, 1,408 s with 8 threads
+   S7    3c59add     signoff fecd_slice, whole run,       OPEN: 23 checks pass (drc, lvs, ir, equiv,
+                     -j 4 --record, on run 25             gatesim, mutants, coverage among them);
+                                                          rtl (tool row), slack, clocks, electrical
+                                                          open, none failed, 1,800 s
+   S8    6913c41     signoff fecd_slice, whole run,       FAIL on the clocks row alone, which had
+                     -j 4 --record, on run 27             nothing left to cover (clocks passes); 24
+                                                          checks pass (rtl, drc, lvs, ir, equiv,
+                                                          gatesim, mutants, coverage among them);
+                                                          slack and electrical open, 1,917 s
+   T13a  3c59add     signoff fecd --only slack,clocks,    slack and electrical pass (+3.3 ps setup,
+                     electrical, on run 26 with run 25's  +9.1 ps hold), port skew 60.8 ps at SS
+                     slice views
+   T13   6913c41     signoff fecd, on run 26 with the     FAIL on lvs (GDS merged with the run 25
+                     run 27 slice, every check but drc    slice) and the electrical row (slew
+                     and mutants, -j 2 --record           passes); 22 checks pass; slack (-41.4 ps,
+                                                          2 endpoints), clocks and levels open
+   T13l  6913c41     signoff fecd --only lvs, run 26      PASS, 7 of 7 items, 559 s
+                     merged with the run 27 slice
+   CI11  6913c41     .ci/run on a clean clone             9 passed, 0 failed, 1,548 s with 8 threads
+                                                          beside sign-off and flow runs
+   CI12  b1602c7     .ci/run on a clean clone             9 passed, 0 failed, 1,536 s with 8 threads
+                                                          beside sign-off runs
+   O3    6913c41     make check-final, scan-sim and       slice, run 25 and run 27: floorplan check,
+                     pin-swaps on the slice               scan shift (4 chains) and pin swap check
+                                                          (106 and 107 swaps) pass
+   T14   6913c41     signoff fecd_revb, on run 24 with    PARTIAL: 23 checks pass (lvs, ir, rtl,
+                     the run 27 slice, every check but    equiv, gatesim, coverage, routing among
+                     drc and mutants, -j 2 --record       them); slack (-49.2 ps setup, -44.6 ps
+                                                          hold at FF), clocks, electrical and
+                                                          levels open, 1,791 s
+   F4    6913c41     make flat-timing-fecd and            fecd: setup -30.0 ps (the slices' own
+                     flat-timing-fecd_revb, runs 26,      miss), hold +3.9 ps at SS and -2.5 ps at
+                     24 and 27                            FF; fecd_revb: setup -31.5 ps (lane 1
+                                                          into its slice), hold +6.3 ps at SS and
+                                                          -44.6 ps at FF
+   O4    6913c41     make check-final-fecd and            PASS: utilization 69.5%, SLVT 4.4%,
+                     scan-sim-fecd, run 26;               channel 9.98 um; all 20 chains shift;
+                     check-final-fecd_revb, run 24        Rev B's pins at the base coordinates of
+                                                          run 26
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

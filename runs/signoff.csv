@@ -24,8 +24,8 @@ fecd_revb,exceptions,14
 fecd_revb,hold_slack_ns,-0.044598
 fecd_revb,max_delays_ns,11
 fecd_revb,period_ns,1
-fecd_revb,power_mw,284.517
-fecd_revb,setup_slack_ns,-0.034801
+fecd_revb,power_mw,284.632
+fecd_revb,setup_slack_ns,-0.049155
 fecd_revb,synth_cells,12063
 fecd_revb,timed_endpoints,25456
 fecd_revb,wire_length_um,982663

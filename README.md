@@ -43,8 +43,14 @@ drop and LVS. Setup misses by 41.4 ps on 2 endpoints where lane 1 feeds
 its slice's row inputs: the slice of run 27 captures them about 70 ps
 earlier than the run 25 slice the round was repaired against, with whose
 views the same layout read +3.3 ps (T13a). Port register skew is 60.8 ps
-on 11 late registers at SS. RB_STATUS The tops' `levels` check stays open
-while the slice is not PASS.
+on 11 late registers at SS. Rev B (T14) stays at its first round (run 24): its second round, which
+had mended its hold at FF and its setup before routing, stopped twice in
+detailed routing on a pin without access. With the run 27 slice it misses
+setup by 49.2 ps on 5 endpoints into lane 1's slice and hold by 44.6 ps
+at FF on 150 endpoints, and 12 pins are over the slew limit; port register skew is 61.9 ps on one scan chain head. The tops' `levels` check stays open
+while the slice is not PASS. `mutants` judges only the RTL and bench,
+which are unchanged since runs M4 and M5, and was run with the slice (S8);
+the tops' DRC is run on its own with `--only drc`.
 
 ## Targets and results
 
@@ -56,9 +62,11 @@ while the slice is not PASS.
 | Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -41.4 ps WNS, 2 endpoints (lane 1 row data into its slice, with the run 27 slice); +3.3 ps with the run 25 slice (T13a) | T13, run 26 |
 | Hold, fecd | >= 0 at every corner | passes (+6.8 ps worst, FF) | T13, run 26 |
 | Port register skew, fecd | within 50 ps of the mean | 60.8 ps at SS (11 late registers); TT and FF pass | T13, run 26 |
-RB_ROWS| Flat timing, fecd | setup and hold >= 0 | -30.0 ps setup (the slices' own miss), hold +3.9 ps at SS and -2.5 ps at FF on one endpoint (slice 2's dec_data[21] into the north band, where the views read hold as met) | make flat-timing-fecd, runs 26 and 27 |
-| Flat timing, fecd_revb | setup and hold >= 0 | FLAT_REVB | make flat-timing-fecd_revb, runs 24 and 27 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC DRC_FECD; Rev B RB_DRC | S8, T13, T13l, T13d, T14 |
+| Core clock at SS, fecd_revb | 1.0 ns | -49.2 ps WNS, 5 endpoints (lane 1 row data into its slice, with the run 27 slice) | T14, run 24 |
+| Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T14, run 24 |
+| Flat timing, fecd | setup and hold >= 0 | -30.0 ps setup (the slices' own miss), hold +3.9 ps at SS and -2.5 ps at FF on one endpoint (slice 2's dec_data[21] into the north band, where the views read hold as met) | make flat-timing-fecd, runs 26 and 27 |
+| Flat timing, fecd_revb | setup and hold >= 0 | -31.5 ps setup (lane 1 row data into its slice), hold +6.3 ps at SS and -44.6 ps at FF (the misses of T14) | make flat-timing-fecd_revb, runs 24 and 27 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC not yet finished on run 26 (T13d); Rev B LVS and IR drop pass (T14), DRC passed on run 24 with the run 22 slice (T12d) and was not run again with the run 27 slice | S8, T13, T13l, T13d, T14 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
 | Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S8, T13, T14 |
@@ -105,7 +113,9 @@ Closed in this state of the repository:
   the scan shift simulation pass on the slice (run 27) and the base top
   (run 26), the pin swap check passes on the slice (107 swaps, each
   keeping its cell's function), and flat timing reads the figures in the
-  table above. OWN_REVB
+  table above. Rev B's floorplan check passes on run 24 against the base
+  top's run 26 (pins at base coordinates), and its chains shifted on run
+  24 in the previous state (the slice inside it changed since).
 - `make signoff` (builds in order, then the three sign-off runs and the own
   checks side by side) and `make handoff`.
 
@@ -118,8 +128,15 @@ Open (each sign-off item in signoff/pending with its figure):
   which the run 27 slice captures earlier than the run 25 slice the round
   was repaired against; port register skew 60.8 ps on 11 late registers of
   the north band and lane 1 at SS, where no earlier clock net lies near
-  them. DRC of run 26: DRC_OPEN
-- RB_OPEN
+  them. DRC of run 26 (run T13d) had not finished when this state was written.
+- Rev B: its second round (`make fecd_revb-eco2`) split one net with
+  slew misses, which took hold at FF from -44.6 to -9.4 ps (the first
+  round had hung split clock leaves on their parent net, whose edge is
+  0.356 ns at FF), and read +11.3 ps setup and +17.9 ps hold at FF before
+  routing; its detailed routing stopped twice on a pin without
+  access (DRT-1231), so run 24 stays, with setup -49.2 ps on 5 endpoints
+  into lane 1's slice, hold -44.6 ps at FF on 150 endpoints and 12 slew
+  pins (T14). Its DRC was not run again with the run 27 slice inside.
 - The tops' `levels` check stays open while the slice's run is not PASS.
 - Reproducibility: runs 19 to 27 were built by their stage targets with
   the thread counts in runs/README.rst, not by one `make signoff`, which
@@ -159,10 +176,10 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of e4e045d passed its 9 steps in 23.5 minutes
-with 8 threads on an otherwise idle machine (28.4 minutes with 4 threads
-beside two DRC runs on 5867b8f), over the aim of 20; the mutants with
-coverage and the slice's placement take most of it.
+rehearsal on a clean clone of b1602c7 passed its 9 steps in 25.6 minutes
+with 8 threads beside sign-off runs (23.5 minutes on an otherwise idle
+machine at e4e045d), over the aim of 20; the mutants with coverage
+and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
