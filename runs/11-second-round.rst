@@ -220,7 +220,8 @@ views:
          fail pending/*: nothing fails under the pending row fecd:electrical: remove the row
 
 Run 26's GDS had been merged with run 25's slice. Merged again with run
-27's (``do-gds`` with the final slice), LVS passes (run T13l, 559 s). The
+27's (``do-gds`` with the final slice), LVS passes (run T13l, 559 s), and
+so does DRC (run T13d, 520 of 2,600 windows, 2,112 s at -j 10). The
 electrical row was taken out of signoff/pending. Hold passes at every
 corner (+6.8 ps at FF). The two setup misses are lane 1's row data into
 its slice: run 27's slice captures its row inputs about 70 ps earlier

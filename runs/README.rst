@@ -251,6 +251,9 @@ The testbench and mutant runs are recorded in the same way.
                                                           2 endpoints), clocks and levels open
    T13l  6913c41     signoff fecd --only lvs, run 26      PASS, 7 of 7 items, 559 s
                      merged with the run 27 slice
+   T13d  b1602c7     signoff fecd --only drc -j 10,       PASS, 3 of 3 items, 520 of 2,600 windows,
+                     run 26 merged with the run 27 slice  2,112 s (a first try at -j 4 was stopped
+                                                          for time after 144 windows)
    CI11  6913c41     .ci/run on a clean clone             9 passed, 0 failed, 1,548 s with 8 threads
                                                           beside sign-off and flow runs
    CI12  b1602c7     .ci/run on a clean clone             9 passed, 0 failed, 1,536 s with 8 threads

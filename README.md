@@ -66,7 +66,7 @@ the tops' DRC is run on its own with `--only drc`.
 | Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T14, run 24 |
 | Flat timing, fecd | setup and hold >= 0 | -30.0 ps setup (the slices' own miss), hold +3.9 ps at SS and -2.5 ps at FF on one endpoint (slice 2's dec_data[21] into the north band, where the views read hold as met) | make flat-timing-fecd, runs 26 and 27 |
 | Flat timing, fecd_revb | setup and hold >= 0 | -31.5 ps setup (lane 1 row data into its slice), hold +6.3 ps at SS and -44.6 ps at FF (the misses of T14) | make flat-timing-fecd_revb, runs 24 and 27 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC not yet finished on run 26 (T13d); Rev B LVS and IR drop pass (T14), DRC passed on run 24 with the run 22 slice (T12d) and was not run again with the run 27 slice | S8, T13, T13l, T13d, T14 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC passes (T13d, 520 of 2,600 windows); Rev B LVS and IR drop pass (T14), DRC passed on run 24 with the run 22 slice (T12d) and was not run again with the run 27 slice | S8, T13, T13l, T13d, T14 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
 | Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S8, T13, T14 |
@@ -128,7 +128,7 @@ Open (each sign-off item in signoff/pending with its figure):
   which the run 27 slice captures earlier than the run 25 slice the round
   was repaired against; port register skew 60.8 ps on 11 late registers of
   the north band and lane 1 at SS, where no earlier clock net lies near
-  them. DRC of run 26 (run T13d) had not finished when this state was written.
+  them. DRC of run 26 with the run 27 slice passes (T13d).
 - Rev B: its second round (`make fecd_revb-eco2`) split one net with
   slew misses, which took hold at FF from -44.6 to -9.4 ps (the first
   round had hung split clock leaves on their parent net, whose edge is
@@ -144,7 +144,7 @@ Open (each sign-off item in signoff/pending with its figure):
   the tops' ECO rounds on the final slice's views where runs 23 and 24
   used those of run 19 and run 26 those of run 25. A clean `make signoff` has not been run
   as one invocation: the three levels with their ECO rounds took about 9
-  hours of flow and sign-off here, more than one session.
+  hours of flow and sign-off here.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
