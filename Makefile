@@ -26,10 +26,12 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
-# and those in ECO3_LEVELS a third on the second's.
-ECO2_LEVELS   ?= fecd_slice fecd
-ECO3_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))
+# those in ECO3_LEVELS a third on the second's, and those in ECO4_LEVELS a
+# fourth on the third's.
+ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
+ECO3_LEVELS   ?= fecd_slice fecd
+ECO4_LEVELS   ?= fecd_slice
+variant        = $(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
@@ -186,6 +188,41 @@ $(ECO3_RESULTS)/fecd_slice.lef: $(ECO3_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
+# Fourth round on the third round's layout (flow variant eco4), with no
+# clock step. Run S8 left 22 setup endpoints at -30.3 ps and 6 slew pins,
+# where the third round had read +20.1 ps and no slew miss before routing:
+# the same layout with the third round's own extraction reads -30.3 ps, so
+# the loss lies in the routes, not the extraction. Nets routed again around
+# new cells took detours (net12742 from place12747, 21 loads, 108 to 151 ps
+# to _086933_). The round repairs against the routed parasitics with 30 ps
+# of setup margin and 15% of slew margin, routes again only the changed
+# nets and the cells that touch them, and frees a pin that the router finds
+# without access by routing its cell's nets again.
+ECO4_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco4
+orfs_eco4      = $(call orfs,fecd_slice) FLOW_VARIANT=eco4
+.PHONY: fecd_slice-eco4 fecd_slice-eco4-views
+fecd_slice-eco4: $(ECO4_RESULTS)/6_final.gds
+
+$(ECO4_RESULTS)/6_1_fill.odb: $(ECO3_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl
+	$(orfs_eco4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(ECO3_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=60 \
+	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=0 \
+	  SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN) SLEW_MARGIN=15
+
+$(ECO4_RESULTS)/6_final.gds: $(ECO4_RESULTS)/6_1_fill.odb
+	cp $(ECO4_RESULTS)/6_1_fill.sdc $(ECO4_RESULTS)/6_final.sdc
+	$(orfs_eco4) do-6_report do-gds
+
+$(ECO4_RESULTS)/6_final.odb: | $(ECO4_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco4-views: $(ECO4_RESULTS)/fecd_slice.lef
+
+$(ECO4_RESULTS)/fecd_slice.lef: $(ECO4_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
 $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
@@ -209,6 +246,13 @@ ECO_SLEW_MARGIN      ?= 15
 ECO_CELL_PAD         ?= 1
 eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
 eco2_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco2
+eco3_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco3
+# Round 3 of the base top: the first round delayed the north band's branch
+# (north2) and lane 1's branch to the latest branch, and run T13 found their
+# registers up to 61 ps after the mean of all registers. One stage of each
+# comes out (about 17 ps each at SS in the first round's log), which also
+# launches lane 1's row data into its slice earlier.
+ECO3_UNDO_fecd = north2 1 lane1 1
 # Round 2: run T11 lost 45 ps of the first round's setup when every net was
 # routed again, so setup keeps a wider margin, and branches are only moved
 # when they stand further out than the port skew limit allows. Single port
@@ -256,6 +300,24 @@ $(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
 	$$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
+	test -f $$@
+
+# Third round on the second round's layout, with the second round's settings
+# and the branch stages that ECO3_UNDO_<top> names taken out.
+.PHONY: $(1)-eco3
+$(1)-eco3: $(call eco3_results,$(1))/6_final.gds
+
+$(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
+  $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib)
+	$$(call orfs,$(1)) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
+	  $$(if $$(ECO3_UNDO_$(1)),ECO_BRANCH_UNDO='$$(ECO3_UNDO_$(1))')
+
+$(call eco3_results,$(1))/6_final.gds: $(call eco3_results,$(1))/6_1_fill.odb
+	cp $(call eco3_results,$(1))/6_1_fill.sdc $(call eco3_results,$(1))/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=eco3 do-6_report do-gds
+
+$(call eco3_results,$(1))/6_final.odb: | $(call eco3_results,$(1))/6_final.gds
 	test -f $$@
 endef
 $(foreach top,$(TOPS),$(eval $(call top_eco_rules,$(top))))

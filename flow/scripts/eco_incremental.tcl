@@ -9,9 +9,12 @@
 
 # A new cell beside an untouched pin can leave that pin without access for
 # its old wire, and the router then stops (DRT-1231). The nets of every cell
-# in the same row within the given distance of a new or moved cell are routed
-# again too, and twice that distance on a second try.
-proc eco_neighbour_nets {distance} {
+# in the same row within the given distance of the named cells (by default
+# the new and moved ones) are routed again too.
+proc eco_neighbour_nets {distance {names {}}} {
+  if {[llength $names] == 0} {
+    set names $::moved_insts
+  }
   set block [ord::get_db_block]
   set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
   set bin 5000
@@ -21,8 +24,18 @@ proc eco_neighbour_nets {distance} {
     dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
   }
   set nets {}
-  foreach name $::moved_insts {
-    set box [[$block findInst $name] getBBox]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets $net 1
+      }
+    }
+    set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
     set y0 [expr {[$box yMin] + 1}]
@@ -62,10 +75,31 @@ if {[catch {pin_access} message]} {
   error "eco: pin access fails ahead of detailed routing ($message)"
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed routing stopped ($message), [eco_neighbour_nets [expr {2 * $::env(ECO_NEIGHBOUR_UM)}]] more nets to route again"
-  detailed_route {*}$route_args
+# A stop on DRT-1231 names the pin. Its cell's nets and those of its row
+# neighbours within twice ECO_NEIGHBOUR_UM (at least 1 um) lose their wires,
+# and routing starts again, up to three more times. The router's output is
+# kept in a string as well as printed, so that the pins can be read.
+set retry_reach [expr {max(1.0, 2.0 * $::env(ECO_NEIGHBOUR_UM))}]
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routed_log]
+  set cells {}
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+  }
+  if {$try > 3 || [dict size $cells] == 0} {
+    error "eco: detailed routing stopped on try $try ($message), no pin to free"
+  }
+  puts "eco: detailed routing stopped on try $try ($message) at [dict keys $cells],\
+    [eco_neighbour_nets $retry_reach [dict keys $cells]] nets around them to route again"
 }
+puts "eco: detailed routing done on try $try"
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \

@@ -176,6 +176,56 @@ proc eco_port_report {label} {
   return $centre
 }
 
+# ------------------------------------------------------------------------------
+# Branch delay stages of an earlier round taken out
+# ------------------------------------------------------------------------------
+
+# ECO_BRANCH_UNDO lists branches and a number of the first round's delay
+# stages to take out of each, nearest the branch heads first. The first round
+# delayed every branch to the latest branch's port registers, which stood
+# about 30 ps after the mean of all registers that sign-off's port skew counts
+# from; the north band's status registers and lane 1's word registers then
+# came 48 to 61 ps after that mean (run T13). A stage taken out is bypassed
+# here and deleted after repair, as in the slice's ECO (EST-0104).
+set eco_dangling {}
+proc eco_bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  lappend ::eco_dangling $inst
+}
+if {[info exists ::env(ECO_BRANCH_UNDO)]} {
+  foreach {region stages} $::env(ECO_BRANCH_UNDO) {
+    if {![dict exists $::top_branches $region]} {
+      error "eco: no branch $region to take delay stages from"
+    }
+    set before [eco_branch_ports]
+    set taken 0
+    foreach head [dict get $::top_branches $region] {
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set driver [eco_driver [[$head findITerm A] getNet]]
+        if {$driver eq "NULL" || ![string match clkdelay_eco_$region* [[$driver getInst] getName]]} {
+          break
+        }
+        eco_bypass [$driver getInst]
+        incr taken
+      }
+    }
+    puts "eco: branch $region: $taken delay stages taken out, [eco_estimate_changed] changed nets estimated"
+    if {[dict exists $before $region]} {
+      set after [eco_branch_ports]
+      puts [format "eco: branch %s port registers from a mean of %.1f ps to %.1f ps" $region \
+        [mean [dict get $before $region]] [mean [dict get $after $region]]]
+    }
+  }
+}
+
 # Every branch whose port registers stand early of the latest branch by more
 # than the margin gets delay stages in front of its heads, as the tree step
 # delays every branch to the latest, until it lies within the margin. The
@@ -511,6 +561,15 @@ report_checks -path_delay max -fields {slew cap} -digits 1
 
 repair_timing_helper -hold
 eco_timing "hold repair"
+
+# Delay stages bypassed above
+foreach inst $eco_dangling {
+  set output [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+sta::delays_invalid
+puts "eco: [llength $eco_dangling] bypassed delay stages deleted"
 
 # ------------------------------------------------------------------------------
 # Placement
