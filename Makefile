@@ -26,12 +26,12 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
-# those in ECO3_LEVELS a third on the second's, and those in ECO4_LEVELS a
-# fourth on the third's.
+# those in ECO3_LEVELS a third on the second's, and so on up to ECO5_LEVELS.
 ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
 ECO3_LEVELS   ?= fecd_slice fecd
 ECO4_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))))
+ECO5_LEVELS   ?= fecd_slice
+variant        = $(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
@@ -221,6 +221,43 @@ fecd_slice-eco4-views: $(ECO4_RESULTS)/fecd_slice.lef
 
 $(ECO4_RESULTS)/fecd_slice.lef: $(ECO4_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
+# Fifth round on the fourth round's layout (flow variant eco5). The fourth
+# round's own extraction read -14.6 ps (TNS -0.17 ns) where it had read
+# +30.3 ps before routing: the nets it changed came out with 1.54 times
+# their estimated wire delay (net23497, 32 loads, 89.5 against 48.4 ps),
+# and the worst paths still start at the control registers on
+# clkbuf_leaf_21_clk_regs, whose input hangs 60 um from its parent and
+# which clocks them about 75 ps after the banks that capture them. The
+# round scales the estimate's wire resistance and capacitance by 1.3 (about
+# 1.7 times the wire delay) and feeds late leaves with port registers more
+# than 25 ps after the mean (u_control.loaded[5] on leaf 21) from higher up
+# the tree, as the third round did.
+ECO5_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco5
+orfs_eco5      = $(call orfs,fecd_slice) FLOW_VARIANT=eco5
+.PHONY: fecd_slice-eco5 fecd_slice-eco5-views
+fecd_slice-eco5: $(ECO5_RESULTS)/6_final.gds
+
+$(ECO5_RESULTS)/6_1_fill.odb: $(ECO4_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl
+	$(orfs_eco5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(ECO4_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=25 \
+	  ECO_FEED_LEVELS=6 ECO_REPEATER_SPACING=30 ECO_LEAF_METRIC=group ECO_LEAF_OFFSET_PS=0 \
+	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=0 ECO_ESTIMATE_SCALE=1.3 \
+	  SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN) SLEW_MARGIN=15
+
+$(ECO5_RESULTS)/6_final.gds: $(ECO5_RESULTS)/6_1_fill.odb
+	cp $(ECO5_RESULTS)/6_1_fill.sdc $(ECO5_RESULTS)/6_final.sdc
+	$(orfs_eco5) do-6_report do-gds
+
+$(ECO5_RESULTS)/6_final.odb: | $(ECO5_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco5-views: $(ECO5_RESULTS)/fecd_slice.lef
+
+$(ECO5_RESULTS)/fecd_slice.lef: $(ECO5_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
 $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
