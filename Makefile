@@ -239,7 +239,7 @@ orfs_eco5      = $(call orfs,fecd_slice) FLOW_VARIANT=eco5
 .PHONY: fecd_slice-eco5 fecd_slice-eco5-views
 fecd_slice-eco5: $(ECO5_RESULTS)/6_final.gds
 
-$(ECO5_RESULTS)/6_1_fill.odb: $(ECO4_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl
+$(ECO5_RESULTS)/6_1_fill.odb: $(ECO4_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_estimate.tcl
 	$(orfs_eco5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
 	  ECO_SOURCE=$(ECO4_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=25 \
@@ -295,7 +295,11 @@ ECO3_UNDO_fecd = north2 1 lane1 1
 # when they stand further out than the port skew limit allows. Single port
 # registers more than 35 ps early or 45 ps late of the mean of all registers
 # move to a clock net nearby, or, early ones, take delay stages of their own.
-top_eco2_vars  = ECO_OUTLIER_PS=35 ECO_OUTLIER_LATE_PS=45 ECO_OUTLIER_REACH_UM=25 $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
+# Changed nets are estimated with the wire RC scaled by ECO_TOP_ESTIMATE_SCALE
+# (1.15, about 1.3 times the wire delay; the base top's second round read
+# 1.14 times its estimate on the nets it changed, eco_estimate.tcl).
+ECO_TOP_ESTIMATE_SCALE ?= 1.15
+top_eco2_vars  = ECO_ESTIMATE_SCALE=$(ECO_TOP_ESTIMATE_SCALE) ECO_OUTLIER_PS=35 ECO_OUTLIER_LATE_PS=45 ECO_OUTLIER_REACH_UM=25 $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
                  ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
@@ -328,7 +332,8 @@ $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 .PHONY: $(1)-eco2
 $(1)-eco2: $(call eco2_results,$(1))/6_final.gds
 
-$(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl
+$(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
+  flow/scripts/eco_estimate.tcl
 	$$(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars)
 
@@ -345,6 +350,7 @@ $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 $(1)-eco3: $(call eco3_results,$(1))/6_final.gds
 
 $(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
+  flow/scripts/eco_estimate.tcl \
   $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib)
 	$$(call orfs,$(1)) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \

@@ -25,6 +25,7 @@ remove_fillers
 set ::clock_tree_built 1
 read_sdc $::env(FECD_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FECD_SCRIPTS)/eco_estimate.tcl
 
 # The estimate goes first, so that nets the ECO changes are estimated again
 # while the extracted parasitics hold for the rest
