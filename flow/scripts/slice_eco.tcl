@@ -162,7 +162,11 @@ proc eco_buffer {iterms name x y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set input [[lindex $iterms 0] getNet]
+  # Names of an earlier round's buffers are taken: the count goes past them
   set index [incr ::eco_buffer_count]
+  while {[$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_net] ne "NULL"} {
+    set index [incr ::eco_buffer_count]
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] ${name}_$index]
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
