@@ -593,6 +593,25 @@ eco_restore_parasitics
 eco_port_report "after"
 eco_timing "clock"
 
+# A clock buffer whose leaves all moved away drives nothing, and the router
+# stops on its output pin, which no guide visits (DRT-0222, fifth round:
+# clkbuf_2_1_0_clk_regs). It is bypassed and deleted after repair.
+foreach net [eco_changed_nets] {
+  set driver [eco_driver $net]
+  if {$driver eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[lsearch -exact $eco_dangling $inst] >= 0 || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} {set iterm} else continue }]
+  if {[llength $loads] == 0} {
+    eco_bypass $inst
+    puts "eco: [$inst getName] drives nothing after the clock steps, taken out"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
