@@ -609,7 +609,13 @@ foreach net [eco_changed_nets] {
   if {[llength $loads] == 0} {
     eco_bypass $inst
     puts "eco: [$inst getName] drives nothing after the clock steps, taken out"
+    set ::eco_idle_taken 1
   }
+}
+# The edit leaves the estimator's list of nets to update, on which repair
+# stops (EST-0104), so the parasitics are read again as after each step
+if {[info exists ::eco_idle_taken]} {
+  eco_restore_parasitics
 }
 
 # ------------------------------------------------------------------------------
