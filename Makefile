@@ -26,12 +26,14 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
-# those in ECO3_LEVELS a third on the second's, and so on up to ECO5_LEVELS.
+# those in ECO3_LEVELS a third on the second's, and so on up to ECO6_LEVELS
+# (the slice's sixth step swaps threshold voltages only).
 ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
 ECO3_LEVELS   ?= fecd_slice fecd
 ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))))
+ECO6_LEVELS   ?= fecd_slice
+variant        = $(if $(filter $(1),$(ECO6_LEVELS)),eco6,$(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))))))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
@@ -258,6 +260,33 @@ fecd_slice-eco5-views: $(ECO5_RESULTS)/fecd_slice.lef
 
 $(ECO5_RESULTS)/fecd_slice.lef: $(ECO5_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco5) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
+# Sixth step on the fifth round's layout (flow variant eco6): threshold
+# voltage swaps only, which need no new routing (flow/scripts/vt_eco.tcl).
+# The fifth round's own extraction read -10.0 ps on paths from
+# u_control.step_word into the banks.
+ECO6_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco6
+orfs_eco6      = $(call orfs,fecd_slice) FLOW_VARIANT=eco6
+.PHONY: fecd_slice-eco6 fecd_slice-eco6-views
+fecd_slice-eco6: $(ECO6_RESULTS)/6_final.gds
+
+$(ECO6_RESULTS)/6_1_fill.odb: $(ECO5_RESULTS)/6_final.odb flow/scripts/vt_eco.tcl
+	$(orfs_eco6) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl \
+	  ECO_SOURCE=$(ECO5_RESULTS)/6_final RUN_LOG_NAME_STEM=5_vt_eco \
+	  VT_TARGET_PS=8 VT_PATHS=50 HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN)
+
+$(ECO6_RESULTS)/6_final.gds: $(ECO6_RESULTS)/6_1_fill.odb
+	cp $(ECO6_RESULTS)/6_1_fill.sdc $(ECO6_RESULTS)/6_final.sdc
+	$(orfs_eco6) do-6_report do-gds
+
+$(ECO6_RESULTS)/6_final.odb: | $(ECO6_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco6-views: $(ECO6_RESULTS)/fecd_slice.lef
+
+$(ECO6_RESULTS)/fecd_slice.lef: $(ECO6_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco6) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
 $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds
