@@ -28,7 +28,7 @@ ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
 # those in ECO3_LEVELS a third on the second's, and so on up to ECO6_LEVELS
 # (the slice's sixth step swaps threshold voltages only).
-ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
+ECO2_LEVELS   ?= fecd_slice fecd
 ECO3_LEVELS   ?= fecd_slice fecd
 ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice

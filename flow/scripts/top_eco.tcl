@@ -218,6 +218,13 @@ if {[info exists ::env(ECO_BRANCH_UNDO)]} {
         incr taken
       }
     }
+    # The edit leaves the estimator's list of nets to update, on which the
+    # next buffer insertion or repair stops (EST-0104): a full estimate
+    # empties it, and the extraction is read again
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $source.spef
+    }
     puts "eco: branch $region: $taken delay stages taken out, [eco_estimate_changed] changed nets estimated"
     if {[dict exists $before $region]} {
       set after [eco_branch_ports]
@@ -480,6 +487,16 @@ if {[info exists ::env(ECO_OUTLIER_PS)]} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Clock edits made in the database (a port register moved to another clock
+# net, a delay stage bypassed) leave the estimator's list of nets to update,
+# on which repair stops (EST-0104): a full estimate empties it, the
+# extraction is read again, and the changed nets are estimated again
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source.spef
+}
+puts "eco: extracted parasitics read again, [eco_estimate_changed] changed nets estimated"
 
 repair_design_helper
 eco_timing "repair_design"
