@@ -24,22 +24,22 @@ fecd_revb,exceptions,14
 fecd_revb,hold_slack_ns,-0.044598
 fecd_revb,max_delays_ns,11
 fecd_revb,period_ns,1
-fecd_revb,power_mw,284.632
-fecd_revb,setup_slack_ns,-0.049155
+fecd_revb,power_mw,75.4518
+fecd_revb,setup_slack_ns,-0.046091
 fecd_revb,synth_cells,12063
 fecd_revb,timed_endpoints,25456
 fecd_revb,wire_length_um,982663
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
-fecd_slice,cell_area_um2,8879.05
+fecd_slice,cell_area_um2,8897.33
 fecd_slice,core_area_um2,38489.8
 fecd_slice,die_area_um2,39393.5
 fecd_slice,excepted_endpoints,0
 fecd_slice,exceptions,2
-fecd_slice,hold_slack_ns,0.00399
+fecd_slice,hold_slack_ns,0.004041
 fecd_slice,period_ns,1
-fecd_slice,power_mw,52.295
-fecd_slice,setup_slack_ns,-0.030263
+fecd_slice,power_mw,52.3385
+fecd_slice,setup_slack_ns,0.001826
 fecd_slice,synth_cells,62570
 fecd_slice,timed_endpoints,30886
-fecd_slice,wire_length_um,648411
+fecd_slice,wire_length_um,648720
