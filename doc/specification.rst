@@ -460,9 +460,11 @@ stage. A net not driven by a buffer gets a buffer for each group, or one
 beside a distant group. This mends the Wishbone register tree, whose leaves
 spread over 80 um.
 
-Further ECO rounds (``make LEVEL-eco2``, ``make fecd_slice-eco3``) start
+Further ECO rounds (``make LEVEL-eco2``, ``make fecd-eco3``, ``make
+fecd_slice-eco3`` to ``make fecd_slice-eco5``) start
 from the previous round's routed layout and route only the changed nets,
-and the nets of cells within 1 um of a new or moved cell in its row, among
+and the nets of cells within 1 um of a new or moved cell in its row (of
+the cells that touch one in the slice's fourth and fifth rounds), among
 the old wires; new cells keep one site clear on each side. Routing every
 net again had cost 45 to 64 ps of the first round's repair. In the slice,
 such a round can delay a clock gate's branch by clock buffers in series
@@ -474,6 +476,21 @@ skew counts, moves to a clock net nearby whose registers lie nearer the
 mean, or takes delay stages of its own. The scan chains' first and last
 registers count among the port registers, since sign-off reads scan_in
 and scan_out as data ports in mode func.
+
+Nets that a round changes are estimated, the others keep their extracted
+parasitics. Routed among the old wires, changed nets came out with 1.14
+(base top) to 1.54 times (slice) their estimated wire delay, so later
+rounds estimate them with the signal wire resistance and capacitance
+scaled by 1.15 at the tops and 1.3 in the slice. A top round may take out
+delay stages that the first round put in front of a branch (the base
+top's third round takes one from the north band's branch and one from
+lane 1's). A pin that the router finds without access (DRT-1231) has its
+cell's nets and those of its row neighbours routed again, up to three
+more times. The slice's last step (``make fecd_slice-eco6``) swaps cells
+on its worst paths to their SLVT flavour, which has the same pins and
+obstructions, so the routed wires stay; registers, cells that drive clock
+nets and the cells in the port cones are left alone, so that the slice's
+views keep their arcs, and a swap that takes hold under 15 ps is undone.
 
 The slice enters the tops' timing through its Liberty views, which are
 written from the routed slice one corner a session. write_timing_model
