@@ -54,6 +54,11 @@ utilization counts cells, taps and macros over the core.
    26    3c59add     fecd        ECO 2      -41.4     -55         +6.8      -           0      -            69.5%
    27    6913c41     fecd_slice  ECO 3      -30.3     -245        +4.0      -           0      8,991        47.6%
    28    3c59add     fecd_revb   ECO 2      stopped   -           -         -           -      -            -
+   29    ad8d625     fecd_slice  ECO 4      -14.6     -168        +18.0     -           0      -            -
+   30    dab8dce     fecd_slice  ECO 5      -10.0     -15         +4.0      -           0      -            -
+   31    843aedd     fecd_slice  Vt swap    +1.8      0           +4.0      -           0      9,009        47.7%
+   32    986cba8     fecd        ECO 3      +22.1     0           +15.1     -           0      -            69.5%
+   33    dd20b98     fecd_revb   ECO 2      stopped   -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -109,6 +114,19 @@ with the run 27 slice, and S8), hold the worst of the three corners, and
 DRC is the router's count. Run 26's GDS was merged again with the run 27
 slice before its LVS (run T13l) and DRC (run T13d), and run 24's likewise
 before T14.
+
+Note 13: runs 29 to 33 are recorded in runs/12-closing-rounds.rst. Runs
+29 and 30 are the slice's fourth and fifth rounds (8 threads), routing
+only the changed nets and the cells that touch them; run 31 swaps
+threshold voltages on run 30 with no routing; run 32 is the base top's
+third round on run 26 and run 33 Rev B's second round on run 24 (7
+threads each), both with the run 31 slice's views. Run 33 stopped in
+detailed routing on DRT-1231 and left no layout. Run 29's timing is its
+own extraction timed in sta (which equalled sign-off's on run 27), with
+hold at SS; runs 30 and 31 are sign-off's (S10, S11) and run 32's is
+T15, hold the worst of the three corners. Run 30's commit is the last of
+the fifth round's script fixes (the round ran from the working tree of
+0c26c1e's parent with that fix).
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -275,6 +293,51 @@ The testbench and mutant runs are recorded in the same way.
                      scan-sim-fecd, run 26;               channel 9.98 um; all 20 chains shift;
                      check-final-fecd_revb, run 24        Rev B's pins at the base coordinates of
                                                           run 26
+   CI13  4d29c53     .ci/run on a clean clone             9 passed, 0 failed, 1,684 s with 4 threads,
+                                                          niced beside a slice ECO round
+   S10   dab8dce     signoff fecd_slice, whole run,       OPEN: 25 checks pass (drc, lvs, ir, equiv,
+                     -j 4 --record, on run 30             gatesim, mutants, rtl, clocks among
+                                                          them); slack (-10.0 ps, 3 endpoints) and
+                                                          electrical (10 slew pins at FF) open
+   S11   843aedd     signoff fecd_slice, whole run,       FAIL on the slack row alone, which had
+                     -j 4 --record, on run 31             nothing left to cover (every slack item
+                                                          passes: +1.8 ps setup, +4.0 ps hold at
+                                                          FF); 25 checks pass; electrical open (10
+                                                          slew pins at FF, up to 0.3268 ns)
+   O5    843aedd     make check-final, scan-sim and       PASS: utilization 47.7%, SLVT 21.2% of
+                     pin-swaps on the slice, run 31       69,429 cells; 4 chains shift; 122 pin
+                                                          swaps, each keeping its cell's function
+   T16   986cba8     signoff fecd_revb, on run 24 with    PARTIAL: 23 checks pass (lvs, ir, rtl,
+                     the run 31 slice, every check but    equiv, gatesim, coverage, routing among
+                     drc and mutants, -j 2 --record       them); slack (-46.1 ps setup, -44.6 ps
+                                                          hold at FF), clocks, electrical and
+                                                          levels open
+   F5    986cba8     make flat-timing-fecd_revb and       fecd_revb: setup -28.4 ps, hold +6.3 ps at
+                     scan-sim-fecd_revb, run 24 with      SS and -44.6 ps at FF; all 20 chains shift
+                     the run 31 slice
+   T15   986cba8     signoff fecd, on run 32 with the     FAIL on lvs (GDS merged with the run 30
+                     run 31 slice, every check but drc    slice) and on the pending rows for slack
+                     and mutants, -j 4 --record           and clocks, which had nothing left to
+                                                          cover (every slack and clocks item
+                                                          passes: +22.1 ps setup, +15.1 ps hold at
+                                                          FF, port skew 45.8 ps); 23 checks pass;
+                                                          levels open
+   T15l  986cba8     signoff fecd --only lvs, run 32      PASS, 7 of 7 items, 555 s
+                     merged with the run 31 slice
+   T15b  44cccf7     signoff fecd --only slack,clocks,    PASS, slack 42 of 42, clocks 16 of 16,
+                                                          electrical 13 of 13 items, 602 s
+                     electrical, run 32, rows taken out
+   T15d  44cccf7     signoff fecd --only drc -j 8, run    not ended when this record was written
+                     32 merged with the run 31 slice
+   F6    986cba8     make flat-timing-fecd, runs 32 and   PASS: setup +2.1 ps, hold +24.0 ps at SS
+                     31                                   and +8.2 ps at FF
+   O6    986cba8     make check-final-fecd, scan-sim-     PASS: utilization 69.5%, SLVT 4.5%,
+                     fecd, run 32; check-final-fecd_revb  channel 9.98 um; all 20 chains shift;
+                     on run 24                            Rev B's pins at the base coordinates of
+                                                          run 32
+   CI14  45126aa     .ci/run on a clean clone             9 passed, 0 failed, 1,735 s with 4 threads,
+                                                          niced beside a top ECO round and sign-off
+                                                          runs
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

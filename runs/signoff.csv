@@ -1,19 +1,19 @@
 name,figure,value
 fecd,bench_latency_cycles,473
 fecd,bench_throughput_gbps,230.4
-fecd,cell_area_um2,4701.42
+fecd,cell_area_um2,4717.99
 fecd,core_area_um2,252040
 fecd,die_area_um2,254276
 fecd,excepted_endpoints,820
 fecd,exceptions,14
-fecd,hold_slack_ns,0.00678
+fecd,hold_slack_ns,0.015052
 fecd,max_delays_ns,11
 fecd,period_ns,1
-fecd,power_mw,283.298
-fecd,setup_slack_ns,-0.04141
+fecd,power_mw,283.495
+fecd,setup_slack_ns,0.022098
 fecd,synth_cells,11866
 fecd,timed_endpoints,25456
-fecd,wire_length_um,872512
+fecd,wire_length_um,871906
 fecd_revb,bench_latency_cycles,473
 fecd_revb,bench_throughput_gbps,230.4
 fecd_revb,cell_area_um2,4828.58

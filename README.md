@@ -11,73 +11,81 @@ built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 
 ![fecd routed](doc/pictures/fecd_6_final.png)
 
-*fecd routed after its second ECO round (run 26): four hardened slices in
+*fecd routed after its third ECO round (run 32): four hardened slices in
 a row over their SRAM pairs, the input register in the south-west corner
 beside its pins, the input bus running east under the slices, the output
-stage in the north band. Fill is left out. The slice after its third round
-(run 27), Rev B after its first (run 24), and the placed tops are in
+stage in the north band. Fill is left out. The slice after its last step
+(run 31), Rev B after its first round (run 24), and the placed tops are in
 doc/pictures/.*
 
 **Status: not signed off.** Every level was rebuilt from commit 4742586
 (runs 19 to 21, runs/09-rebuild.rst) and then taken through ECO rounds on
 its routed database: a first round with every net routed again (runs 22
 to 24, runs/10-routed-eco.rst), then rounds that route only the changed
-nets among the old wires (runs 25 to 27, runs/11-second-round.rst,
-scripts of commits 3c59add and 6913c41). The layouts that sign-off reads
-are the slice's third round (run 27), the base top's second round (run
-26) and Rev B's first round (run 24), each top with the run 27 slice. The
-figures below are from the runs in runs/README.rst at the commits they
-name. RTL freeze is declared at commit b179396 (section 9.2 of the
-specification).
+nets among the old wires (runs 25 to 30, runs/11-second-round.rst and
+runs/12-closing-rounds.rst), and for the slice a last step that swaps
+threshold voltages without routing (run 31). The layouts that sign-off
+reads are the slice's run 31, the base top's third round (run 32) and Rev
+B's first round (run 24), each top with the run 31 slice. The figures
+below are from the runs in runs/README.rst at the commits they name. RTL
+freeze is declared at commit b179396 (section 9.2 of the specification).
 
-The slice's whole run (S8) passes 24 checks, among them `rtl` (no longer a
-tool row: it passes on this layout), `clocks` (port register skew 31.3 ps,
-clock slew 52.6 ps), hold at every corner, DRC, LVS, IR drop, equivalence,
-gate simulation and mutants. Open are setup, which misses by 30.3 ps on 22
-endpoints from the control registers into the window banks (from 42.8 ps
-on 139 in S6), and 6 pins over the slew limit at SS. Its verdict reads
-FAIL only because the clocks row in signoff/pending had nothing left to
-cover; the row is now taken out. The base top (T13, every check but `drc`
-and `mutants`, with T13l for LVS) passes hold at every corner, slew, IR
-drop and LVS. Setup misses by 41.4 ps on 2 endpoints where lane 1 feeds
-its slice's row inputs: the slice of run 27 captures them about 70 ps
-earlier than the run 25 slice the round was repaired against, with whose
-views the same layout read +3.3 ps (T13a). Port register skew is 60.8 ps
-on 11 late registers at SS. Rev B (T14) stays at its first round (run 24): its second round, which
-had mended its hold at FF and its setup before routing, stopped twice in
-detailed routing on a pin without access. With the run 27 slice it misses
-setup by 49.2 ps on 5 endpoints into lane 1's slice and hold by 44.6 ps
-at FF on 150 endpoints, and 12 pins are over the slew limit; port register skew is 61.9 ps on one scan chain head. The tops' `levels` check stays open
-while the slice is not PASS. `mutants` judges only the RTL and bench,
-which are unchanged since runs M4 and M5, and was run with the slice (S8);
-the tops' DRC is run on its own with `--only drc`.
+The slice's whole run on run 31 (S11) passes setup (+1.8 ps at SS) and
+hold at every corner (+4.0 ps at FF), clocks, DRC, LVS, IR drop,
+equivalence, gate simulation, mutants and every other check but one:
+10 pins on the net of place16815 are over the slew limit at FF, by at most
+6.8 ps (0.3268 against 0.32 ns). Its verdict reads FAIL only because the
+pending row for its setup had nothing left to cover; the row is now taken
+out. The base top's third round (run 32, T15) passes setup (+22.1 ps at SS),
+hold at every corner (+15.1 ps at FF), port register skew (45.8 ps at SS,
+with one first-round delay stage taken out of the north band's branch and
+one out of lane 1's), slew and IR drop, and every other check it ran but
+`levels` and LVS. T15's LVS read a GDS merged with the run 30 slice, with
+whose views the round was started (runs 30 and 31 have the same views,
+since run 31 changed no cell in the slice's port cones); merged again
+with the run 31 slice, LVS passes (T15l). Its verdict in T15 also reads FAIL on
+the pending rows for setup and port skew, which had nothing left to cover
+and are taken out; run again without them (T15b), slack, clocks and
+electrical pass. Flat timing of run 32 with the run 31 slice
+passes (setup +2.1 ps, hold +8.2 ps at FF). Rev B stays at its first round (run 24): its second round
+stopped three times in detailed routing on a pin without access
+(DRT-1231) on cells that no new cell stands beside. With the run 31 slice
+(T16) it misses setup by 46.1 ps on 4 endpoints into lane 1's slice and
+hold by 44.6 ps at FF on 150 endpoints, and 12 pins are over the slew
+limit at SS. The tops' `levels` check stays open while the slice is not
+PASS. `mutants` judges only the RTL and bench, which are unchanged since
+runs M4 and M5, and was run with the slice (S11); the tops' DRC is run on
+its own with `--only drc` (T15d on run 32 had not ended when this state
+was written; Rev B's last DRC is T12d).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | -30.3 ps WNS, -0.25 ns TNS, 22 endpoints (control registers to the window banks' syndrome registers) | S8, run 27 |
-| Hold, slice | >= 0 at every corner | passes (+4.0 ps worst, FF) | S8, run 27 |
-| Port register skew, slice | within 50 ps of the mean | 31.3 ps at SS | S8, run 27 |
-| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | -41.4 ps WNS, 2 endpoints (lane 1 row data into its slice, with the run 27 slice); +3.3 ps with the run 25 slice (T13a) | T13, run 26 |
-| Hold, fecd | >= 0 at every corner | passes (+6.8 ps worst, FF) | T13, run 26 |
-| Port register skew, fecd | within 50 ps of the mean | 60.8 ps at SS (11 late registers); TT and FF pass | T13, run 26 |
-| Core clock at SS, fecd_revb | 1.0 ns | -49.2 ps WNS, 5 endpoints (lane 1 row data into its slice, with the run 27 slice) | T14, run 24 |
-| Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T14, run 24 |
-| Flat timing, fecd | setup and hold >= 0 | -30.0 ps setup (the slices' own miss), hold +3.9 ps at SS and -2.5 ps at FF on one endpoint (slice 2's dec_data[21] into the north band, where the views read hold as met) | make flat-timing-fecd, runs 26 and 27 |
-| Flat timing, fecd_revb | setup and hold >= 0 | -31.5 ps setup (lane 1 row data into its slice), hold +6.3 ps at SS and -44.6 ps at FF (the misses of T14) | make flat-timing-fecd_revb, runs 24 and 27 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S8); fecd LVS (T13l) and IR drop (T13, 1.21%) pass, DRC passes (T13d, 520 of 2,600 windows); Rev B LVS and IR drop pass (T14), DRC passed on run 24 with the run 22 slice (T12d) and was not run again with the run 27 slice | S8, T13, T13l, T13d, T14 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | passes, +1.8 ps WNS (u_control.step_word[0] to u_window.g_bank[1].target[30]) | S11, run 31 |
+| Hold, slice | >= 0 at every corner | passes (+4.0 ps worst, FF) | S11, run 31 |
+| Port register skew, slice | within 50 ps of the mean | passes at every corner | S11, run 31 |
+| Slew, slice | <= 0.32 ns | 10 pins over at FF (worst 0.3268 ns, the loads of place16815); SS and TT pass | S11, run 31 |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | passes, +22.1 ps WNS (u_reset_sync.rst_n_out to u_control.count_high[61]) | T15, run 32 |
+| Hold, fecd | >= 0 at every corner | passes (+15.1 ps worst, FF) | T15, run 32 |
+| Port register skew, fecd | within 50 ps of the mean | passes, 45.8 ps at SS (out_data[83] at 653.9 ps, mean 608.0 ps) | T15, run 32 |
+| Slew, fecd | <= 0.32 ns | passes (0.309 ns worst, SS) | T15, run 32 |
+| Core clock at SS, fecd_revb | 1.0 ns | -46.1 ps WNS, 4 endpoints (lane 1 row data into its slice, with the run 31 slice) | T16, run 24 |
+| Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T16, run 24 |
+| Flat timing, fecd | setup and hold >= 0 | passes: +2.1 ps setup, hold +24.0 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 31 |
+| Flat timing, fecd_revb | setup and hold >= 0 | -28.4 ps setup, hold +6.3 ps at SS and -44.6 ps at FF (the misses of T16) | make flat-timing-fecd_revb, runs 24 and 31 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S11); fecd IR drop passes (T15, 1.21%), LVS passes (T15l, the GDS merged with the run 31 slice) and DRC of run 32 was started (T15d) and had not ended when this state was written; Rev B LVS and IR drop pass (T16), DRC passed on run 24 with the run 22 slice (T12d) and was not run again since | S11, T15, T15l, T15d, T16 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S8, T13, T14 |
-| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S8, T13, T14 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S8 |
-| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,281 routed | S8 (synthesis), run 27 (floorplan check) |
-| SLVT share | <= 28% | 21.2% of slice cells routed; 4.4% of the base top's | runs 27 and 26 (floorplan check) |
-| Slice utilization | 48% on the final layout | 47.6% routed, core 138.7 x 277.6 um | run 27 (floorplan check) |
+| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S11, T15, T16 |
+| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S11, T15, T16 |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S11 |
+| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,429 routed | S11 (synthesis), run 31 (floorplan check) |
+| SLVT share | <= 28% | 21.2% of slice cells routed; 4.5% of the base top's | runs 31 and 32 (floorplan check) |
+| Slice utilization | 48% on the final layout | 47.7% routed, core 138.7 x 277.6 um | run 31 (floorplan check) |
 | Die | goal from the slice outline | fecd 640.7 x 396.9 um (0.254 mm2), fecd_revb 640.7 x 384.9 um (0.247 mm2) | runs 20, 21 |
-| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 26 |
-| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 23, 24 |
+| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 32 |
+| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 32, 24 |
 
 ## Closed and open
 
@@ -93,58 +101,68 @@ Closed in this state of the repository:
   order, to GDS (runs 19 to 21), then through ECO rounds on the routed
   database with the extracted parasitics: a first round with every net
   routed again (runs 22 to 24, `make LEVEL-eco`), and rounds that route
-  only the changed nets and their neighbours among the old wires (slice
-  runs 25 and 27, `make fecd_slice-eco2` and `make fecd_slice-eco3`; base
-  top run 26, `make fecd-eco2`), each with no routing violation left.
+  only the changed nets among the old wires (slice runs 25, 27, 29 and 30,
+  `make fecd_slice-eco2` to `make fecd_slice-eco5`; base top runs 26 and
+  32, `make fecd-eco2` and `make fecd-eco3`), each with no routing
+  violation left, and a last slice step that swaps threshold voltages on
+  the routed database without routing (run 31, `make fecd_slice-eco6`).
+- Slice setup and hold: the slice's whole run on run 31 (S11) passes every
+  slack item at every corner and mode (+1.8 ps setup at SS, +4.0 ps hold
+  at FF), and `clocks`, `drc`, `lvs`, `ir`, `rtl`, `equiv`, `gatesim`,
+  `mutants` and `coverage` with them.
+- Base top timing and clocks: on run 32 with the run 31 slice, setup
+  (+22.1 ps at SS), hold at every corner (+15.1 ps at FF), port register
+  skew (45.8 ps at SS), clock slew, slew, IR drop (T15, T15b) and LVS
+  (T15l) pass, and so does flat timing across the hierarchy (+2.1 ps
+  setup, +8.2 ps hold at FF).
 - Slice views written from its final layout one corner a session
-  (`make fecd_slice-eco3-views`), with setup arcs for a 100 ps input edge
+  (`make fecd_slice-eco6-views`), with setup arcs for a 100 ps input edge
   and that edge as each input's limit. The tops take the slice's views and
-  GDS from its final layout (ECO3_LEVELS).
-- Whole `signoff` runs of the slice (S7 on run 25, S8 on run 27) with their
-  figures in runs/signoff.csv, and every check of the base top on run 26
-  but `drc` and `mutants` (T13, LVS in T13l), and of Rev B on run 24 (T14).
-- The slice's `rtl` check passes on run 27, so its tool row is closed.
+  GDS from its final layout (ECO6_LEVELS).
+- Whole `signoff` runs of the slice (S10 on run 30, S11 on run 31) with
+  their figures in runs/signoff.csv, and every check but `drc` and
+  `mutants` of the base top on run 32 (T15) and of Rev B on run 24 (T16),
+  each with the run 31 slice.
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
   in Icarus (`make xsim`), flat timing across the hierarchy
   (`make flat-timing-TOP`), the floorplan check (`make check-final-LEVEL`),
   and the slice's pin swap check (`make pin-swaps-fecd_slice`, self-test
-  `make pin-swaps-selftest`). On the final layouts the floorplan check and
-  the scan shift simulation pass on the slice (run 27) and the base top
-  (run 26), the pin swap check passes on the slice (107 swaps, each
-  keeping its cell's function), and flat timing reads the figures in the
-  table above. Rev B's floorplan check passes on run 24 against the base
-  top's run 26 (pins at base coordinates), and its chains shifted on run
-  24 in the previous state (the slice inside it changed since).
+  `make pin-swaps-selftest`). On the final layouts the floorplan check, the
+  scan shift simulation and the pin swap check (122 swaps, each keeping
+  its cell's function) pass on the slice (run 31). On the base top (run
+  32) the floorplan check (utilization 69.5%, SLVT 4.5%, widest channel
+  9.98 um), the scan shift simulation of all 20 chains and flat timing
+  pass. Rev B's floorplan check passes on run 24 against run 32 (pins at
+  base coordinates), its chains shift on run 24 with the run 31 slice,
+  and its flat timing reads the figures in the table above.
 - `make signoff` (builds in order, then the three sign-off runs and the own
   checks side by side) and `make handoff`.
 
 Open (each sign-off item in signoff/pending with its figure):
-- Slice setup (-30.3 ps, 22 endpoints, from u_control.loading into the
-  window banks' syndrome registers) and 6 slew pins at SS. The third round
-  read +20.1 ps and no slew miss before routing; where the difference
-  comes from is not yet found.
-- Base top: setup -41.4 ps on 2 endpoints into lane 1's slice row inputs,
-  which the run 27 slice captures earlier than the run 25 slice the round
-  was repaired against; port register skew 60.8 ps on 11 late registers of
-  the north band and lane 1 at SS, where no earlier clock net lies near
-  them. DRC of run 26 with the run 27 slice passes (T13d).
-- Rev B: its second round (`make fecd_revb-eco2`) split one net with
-  slew misses, which took hold at FF from -44.6 to -9.4 ps (the first
-  round had hung split clock leaves on their parent net, whose edge is
-  0.356 ns at FF), and read +11.3 ps setup and +17.9 ps hold at FF before
-  routing; its detailed routing stopped twice on a pin without
-  access (DRT-1231), so run 24 stays, with setup -49.2 ps on 5 endpoints
-  into lane 1's slice, hold -44.6 ps at FF on 150 endpoints and 12 slew
-  pins (T14). Its DRC was not run again with the run 27 slice inside.
-- The tops' `levels` check stays open while the slice's run is not PASS.
-- Reproducibility: runs 19 to 27 were built by their stage targets with
+- Slice slew: 10 pins over the limit at FF (worst 0.3268 ns against 0.32),
+  the loads of place16815 (BUFx8 SLVT, 51 loads), whose net the fifth
+  round routed again and which came out long. Its driver is the fastest
+  flavour already, so the net needs a buffer and one more routing round,
+  which did not fit in this state's time beside the tops' rounds.
+- Rev B: its second round (`make fecd_revb-eco2`) stopped in detailed
+  routing on a pin without access (DRT-1231) in three tries (runs 28 and
+  33), on old cells with no new cell beside them; the cause is not found.
+  Run 24 stays, with setup -46.1 ps on 4 endpoints into lane 1's slice,
+  hold -44.6 ps at FF on 150 endpoints, 12 slew pins and port register
+  skew 61.9 ps on one chain head (T16). Its DRC was not run again since
+  run T12d (run 24 with the run 22 slice).
+- The tops' `levels` check stays open while the slice is not PASS.
+- DRC of the base top's run 32 (T15d) had not ended when this state was
+  written (T13d passed on run 26 with the run 27 slice); the tops' DRC
+  takes 35 to 45 minutes at 8 to 10 threads each.
+- Reproducibility: runs 19 to 33 were built by their stage targets with
   the thread counts in runs/README.rst, not by one `make signoff`, which
   would use 4 threads and so place and route differently, and would build
-  the tops' ECO rounds on the final slice's views where runs 23 and 24
-  used those of run 19 and run 26 those of run 25. A clean `make signoff` has not been run
-  as one invocation: the three levels with their ECO rounds took about 9
-  hours of flow and sign-off here.
+  the tops' ECO rounds on the final slice's views where earlier rounds
+  used those of the slice of their day. A clean `make signoff` has not been
+  run as one invocation: the three levels with their ECO rounds take more
+  than a session of flow and sign-off.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
@@ -152,9 +170,12 @@ Open (each sign-off item in signoff/pending with its figure):
 - Hold at the slice outputs is optimistic in the views, whose
   clock-to-output arcs carry one value for early and late; flat timing
   reads the slice and the top together (figures in the table).
-- Between an ECO round's figures before routing and sign-off's after it,
-  20 to 50 ps of setup were lost on paths that the round changed (runs 25
-  to 27), although the old wires stay; the cause is not yet found.
+- ECO rounds that route only the changed nets lose setup between their
+  own figures before routing and sign-off's after it: the changed nets
+  come out with 1.14 (base top) to 1.54 times (slice) their estimated
+  wire delay, up to 3.8 times on single nets. The rounds now estimate
+  them with the wire RC scaled by 1.15 (tops) and 1.3 (slice); the slice's
+  fifth round still lost 40 ps on one path (runs/12-closing-rounds.rst).
 
 ## Building and testing
 
@@ -176,17 +197,19 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of b1602c7 passed its 9 steps in 25.6 minutes
-with 8 threads beside sign-off runs (23.5 minutes on an otherwise idle
-machine at e4e045d), over the aim of 20; the mutants with coverage
-and the slice's placement take most of it.
+rehearsal on a clean clone of 45126aa passed its 9 steps in 28.9 minutes
+with 4 threads beside a top ECO round and sign-off runs
+(23.5 minutes on an otherwise idle machine at e4e045d), over the aim of
+20; the mutants with coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
 variant eco, with `make LEVEL-eco-route` for its routing alone; ECO_LEVELS
 names the levels whose sign-off layout it is, ECO2_LEVELS those that take
-a second round, `make LEVEL-eco2`, and ECO3_LEVELS those that take a
-third, `make fecd_slice-eco3`), `make pin-swaps-fecd_slice`, `make report-LEVEL REPORT_STAGE=...`
+a second round, `make LEVEL-eco2`, ECO3_LEVELS a third, `make
+LEVEL-eco3`, and ECO4_LEVELS to ECO6_LEVELS the slice's fourth and fifth
+rounds and its threshold-voltage step, `make fecd_slice-eco4` to `make
+fecd_slice-eco6`), `make pin-swaps-fecd_slice`, `make report-LEVEL REPORT_STAGE=...`
 (timing of a stage), `make signoff`, `make handoff`, `make pictures`, and
 `python3 model/gen_cases.py` to regenerate the cases. NUM_CORES sets the
 threads of a flow run (default 4).
