@@ -327,7 +327,8 @@ The testbench and mutant runs are recorded in the same way.
    T15b  44cccf7     signoff fecd --only slack,clocks,    PASS, slack 42 of 42, clocks 16 of 16,
                                                           electrical 13 of 13 items, 602 s
                      electrical, run 32, rows taken out
-   T15d  44cccf7     signoff fecd --only drc -j 8, run    not ended when this record was written
+   T15d  44cccf7     signoff fecd --only drc -j 8, run    PASS, 3 of 3 items, 520 of 2,600 windows,
+                                                          about 40 minutes
                      32 merged with the run 31 slice
    F6    986cba8     make flat-timing-fecd, runs 32 and   PASS: setup +2.1 ps, hold +24.0 ps at SS
                      31                                   and +8.2 ps at FF

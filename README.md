@@ -55,8 +55,8 @@ hold by 44.6 ps at FF on 150 endpoints, and 12 pins are over the slew
 limit at SS. The tops' `levels` check stays open while the slice is not
 PASS. `mutants` judges only the RTL and bench, which are unchanged since
 runs M4 and M5, and was run with the slice (S11); the tops' DRC is run on
-its own with `--only drc` (T15d on run 32 had not ended when this state
-was written; Rev B's last DRC is T12d).
+its own with `--only drc`: it passes on run 32 with the run 31 slice
+(T15d); Rev B's last DRC is T12d.
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ was written; Rev B's last DRC is T12d).
 | Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T16, run 24 |
 | Flat timing, fecd | setup and hold >= 0 | passes: +2.1 ps setup, hold +24.0 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 31 |
 | Flat timing, fecd_revb | setup and hold >= 0 | -28.4 ps setup, hold +6.3 ps at SS and -44.6 ps at FF (the misses of T16) | make flat-timing-fecd_revb, runs 24 and 31 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S11); fecd IR drop passes (T15, 1.21%), LVS passes (T15l, the GDS merged with the run 31 slice) and DRC of run 32 was started (T15d) and had not ended when this state was written; Rev B LVS and IR drop pass (T16), DRC passed on run 24 with the run 22 slice (T12d) and was not run again since | S11, T15, T15l, T15d, T16 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S11); fecd IR drop passes (T15, 1.21%), LVS passes (T15l, the GDS merged with the run 31 slice) and DRC passes (T15d, 520 of 2,600 windows); Rev B LVS and IR drop pass (T16), DRC passed on run 24 with the run 22 slice (T12d) and was not run again since | S11, T15, T15l, T15d, T16 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
 | Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S11, T15, T16 |
@@ -112,8 +112,8 @@ Closed in this state of the repository:
   `mutants` and `coverage` with them.
 - Base top timing and clocks: on run 32 with the run 31 slice, setup
   (+22.1 ps at SS), hold at every corner (+15.1 ps at FF), port register
-  skew (45.8 ps at SS), clock slew, slew, IR drop (T15, T15b) and LVS
-  (T15l) pass, and so does flat timing across the hierarchy (+2.1 ps
+  skew (45.8 ps at SS), clock slew, slew, IR drop (T15, T15b), LVS
+  (T15l) and DRC (T15d) pass, and so does flat timing across the hierarchy (+2.1 ps
   setup, +8.2 ps hold at FF).
 - Slice views written from its final layout one corner a session
   (`make fecd_slice-eco6-views`), with setup arcs for a 100 ps input edge
@@ -153,9 +153,6 @@ Open (each sign-off item in signoff/pending with its figure):
   skew 61.9 ps on one chain head (T16). Its DRC was not run again since
   run T12d (run 24 with the run 22 slice).
 - The tops' `levels` check stays open while the slice is not PASS.
-- DRC of the base top's run 32 (T15d) had not ended when this state was
-  written (T13d passed on run 26 with the run 27 slice); the tops' DRC
-  takes 35 to 45 minutes at 8 to 10 threads each.
 - Reproducibility: runs 19 to 33 were built by their stage targets with
   the thread counts in runs/README.rst, not by one `make signoff`, which
   would use 4 threads and so place and route differently, and would build
