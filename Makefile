@@ -26,14 +26,15 @@ results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # signed-off layout.
 ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
-# those in ECO3_LEVELS a third on the second's, and so on up to ECO6_LEVELS
+# those in ECO3_LEVELS a third on the second's, and so on up to ECO7_LEVELS
 # (the slice's sixth step swaps threshold voltages only).
 ECO2_LEVELS   ?= fecd_slice fecd
 ECO3_LEVELS   ?= fecd_slice fecd
 ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice
 ECO6_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO6_LEVELS)),eco6,$(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))))))
+ECO7_LEVELS   ?= fecd_slice
+variant        = $(if $(filter $(1),$(ECO7_LEVELS)),eco7,$(if $(filter $(1),$(ECO6_LEVELS)),eco6,$(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))))))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
@@ -80,6 +81,17 @@ $(call final,$(1))/$(1)_fast.lib: $(call final,$(1))/6_final.odb flow/scripts/ab
 	$$(foreach corner,slow typ fast,$$(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$$(corner) ABSTRACT_CORNER=$$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
+
+# The level's final layout merged again with the slice's final GDS, for a
+# slice round that keeps the slice's ports and timing views (run the level's
+# checks again after it)
+.PHONY: $(1)-merge
+$(1)-merge:
+	$$(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) do-gds
+
+# The slow and typical views and the LEF come with the fast view
+$(call final,$(1))/$(1)_slow.lib $(call final,$(1))/$(1)_typ.lib: $(call final,$(1))/$(1)_fast.lib
+	test -f $$@
 endef
 $(eval $(call level_rules,fecd_slice,))
 $(foreach top,$(TOPS),$(eval $(call level_rules,$(top),fecd_slice-views)))
@@ -287,6 +299,40 @@ fecd_slice-eco6-views: $(ECO6_RESULTS)/fecd_slice.lef
 
 $(ECO6_RESULTS)/fecd_slice.lef: $(ECO6_RESULTS)/6_final.gds
 	$(foreach corner,slow typ fast,$(orfs_eco6) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+
+# Seventh round on the sixth step's layout (flow variant eco7). Run S11 on
+# the sixth step left 10 pins over the slew limit at FF (0.3268 ns), all
+# loads of place16815 (BUFx8 SLVT, 51 loads), whose net the fifth round
+# routed again and which came out long; the worst setup path (+1.8 ps) runs
+# through it too (216.9 ps to _065208_ at SS). The round buffers the nets
+# over the limit with a slew margin of 20%, repairs no setup or hold (the
+# margins sit below the layout's slack, so repair_timing finds nothing to
+# do), leaves the clock as it is (no port register is 60 ps off the mean),
+# and routes again only the changed nets.
+ECO7_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco7
+orfs_eco7      = $(call orfs,fecd_slice) FLOW_VARIANT=eco7
+.PHONY: fecd_slice-eco7 fecd_slice-eco7-views
+fecd_slice-eco7: $(ECO7_RESULTS)/6_final.gds
+
+$(ECO7_RESULTS)/6_1_fill.odb: $(ECO6_RESULTS)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_estimate.tcl
+	$(orfs_eco7) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  ECO_SOURCE=$(ECO6_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=60 \
+	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=0 ECO_ESTIMATE_SCALE=1.3 \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 SLEW_MARGIN=20
+
+$(ECO7_RESULTS)/6_final.gds: $(ECO7_RESULTS)/6_1_fill.odb
+	cp $(ECO7_RESULTS)/6_1_fill.sdc $(ECO7_RESULTS)/6_final.sdc
+	$(orfs_eco7) do-6_report do-gds
+
+$(ECO7_RESULTS)/6_final.odb: | $(ECO7_RESULTS)/6_final.gds
+	test -f $@
+
+fecd_slice-eco7-views: $(ECO7_RESULTS)/fecd_slice.lef
+
+$(ECO7_RESULTS)/fecd_slice.lef: $(ECO7_RESULTS)/6_final.gds
+	$(foreach corner,slow typ fast,$(orfs_eco7) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
 $(ECO_RESULTS)/fecd_slice.lef: $(ECO_RESULTS)/6_final.gds

@@ -7,6 +7,21 @@
 # every net has fresh guides. Reads ::moved_insts, the names of new and moved
 # cells, and ECO_NEIGHBOUR_UM.
 
+# A cell by the name a report gives: odb keeps the backslashes before a
+# bus bit's brackets in flat names, which the router's messages show and
+# other reports leave out.
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} [string map {\\ {}} $name]]]
+  }
+  return $inst
+}
+
 # A new cell beside an untouched pin can leave that pin without access for
 # its old wire, and the router then stops (DRT-1231). The nets of every cell
 # in the same row within the given distance of the named cells (by default
@@ -25,7 +40,7 @@ proc eco_neighbour_nets {distance {names {}}} {
   }
   set nets {}
   foreach name $names {
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $name]
     if {$inst eq "NULL"} {
       continue
     }
@@ -67,6 +82,61 @@ proc eco_neighbour_nets {distance {names {}}} {
   return [dict size $nets]
 }
 
+# Nets whose route guides on the lower layers (up to M3) pass within the
+# given distance of the named pins. A pin whose access points lie under an
+# old wire of a net that passes over it, from a cell further off, has no
+# access left for its own net (DRT-1231), and freeing its row neighbours
+# does not help then. Guides stand for the wires here, since odb gives Tcl
+# no access to a wire's shapes.
+proc eco_pin_region_nets {distance pins} {
+  set block [ord::get_db_block]
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst [eco_find_inst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set nets {}
+  if {[llength $boxes] == 0} {
+    return 0
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 3} {
+        continue
+      }
+      set gbox [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$gbox xMax] >= $x0 && [$gbox xMin] <= $x1 && [$gbox yMax] >= $y0 && [$gbox yMin] <= $y1} {
+          dict set nets $net 1
+          break
+        }
+      }
+      if {[dict exists $nets $net]} {
+        break
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
 puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
 
 # Pin access of every cell before the hours of detailed routing
@@ -89,15 +159,21 @@ for {set try 1} {1} {incr try} {
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routed_log]
   set cells {}
+  set pin_names {}
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    lappend pin_names $pin
     dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
   }
   if {$try > 3 || [dict size $cells] == 0} {
     error "eco: detailed routing stopped on try $try ($message), no pin to free"
   }
-  puts "eco: detailed routing stopped on try $try ($message) at [dict keys $cells],\
-    [eco_neighbour_nets $retry_reach [dict keys $cells]] nets around them to route again"
+  set freed [eco_neighbour_nets $retry_reach [dict keys $cells]]
+  set passing [eco_pin_region_nets $retry_reach $pin_names]
+  if {$freed + $passing == 0} {
+    error "eco: detailed routing stopped on try $try ($message) at $pin_names, no wire left to free around them"
+  }
+  puts "eco: detailed routing stopped on try $try ($message) at $pin_names, $freed nets of the cells\
+    around them and $passing nets whose guides pass within $retry_reach um to route again"
 }
 puts "eco: detailed routing done on try $try"
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
