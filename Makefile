@@ -303,13 +303,17 @@ $(ECO6_RESULTS)/fecd_slice.lef: $(ECO6_RESULTS)/6_final.gds
 
 # Seventh round on the sixth step's layout (flow variant eco7). Run S11 on
 # the sixth step left 10 pins over the slew limit at FF (0.3268 ns), all
-# loads of place16815 (BUFx8 SLVT, 51 loads), whose net the fifth round
-# routed again and which came out long; the worst setup path (+1.8 ps) runs
-# through it too (216.9 ps to _065208_ at SS). The round buffers the nets
-# over the limit with a slew margin of 20%, repairs no setup or hold (the
-# margins sit below the layout's slack, so repair_timing finds nothing to
-# do), leaves the clock as it is (no port register is 60 ps off the mean),
-# and routes again only the changed nets.
+# loads of place16815 (BUFx8 SLVT, 51 loads from 10 to 37 um away, the far
+# ones north of it), whose net the fifth round routed again; the worst
+# setup path (+1.8 ps) runs through it too (216.9 ps to _065208_ at SS). A
+# first try buffered every net within 20% of the slew limit with
+# repair_design, which put an RVT repeater beside the driver of a long net
+# on a critical path (wire23648 after wire23572) and read -10.2 ps at SS
+# once routed. The round now hands the loads of place16815 beyond 28 um to
+# a new buffer of the same cell at their centroid, leaves repair_design
+# out, repairs setup and hold only below zero, leaves the clock as it is
+# (no port register is 60 ps off the mean), and routes again only the
+# changed nets.
 ECO7_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco7
 orfs_eco7      = $(call orfs,fecd_slice) FLOW_VARIANT=eco7
 .PHONY: fecd_slice-eco7 fecd_slice-eco7-views
@@ -320,7 +324,8 @@ $(ECO7_RESULTS)/6_1_fill.odb: $(ECO6_RESULTS)/6_final.odb flow/scripts/slice_eco
 	  ECO_SOURCE=$(ECO6_RESULTS)/6_final RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=0 ECO_PORT_SKEW_PS=60 \
 	  ECO_CELL_PAD=1 ECO_NEIGHBOUR_UM=0 ECO_ESTIMATE_SCALE=1.3 \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 SLEW_MARGIN=20
+	  ECO_SPLIT_DRIVERS=place16815 ECO_SPLIT_UM=28 ECO_SKIP_REPAIR_DESIGN=1 \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0
 
 $(ECO7_RESULTS)/6_final.gds: $(ECO7_RESULTS)/6_1_fill.odb
 	cp $(ECO7_RESULTS)/6_1_fill.sdc $(ECO7_RESULTS)/6_final.sdc
@@ -365,6 +370,12 @@ eco3_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco3
 # comes out (about 17 ps each at SS in the first round's log), which also
 # launches lane 1's row data into its slice earlier.
 ECO3_UNDO_fecd = north2 1 lane1 1
+# Pins that Rev B's second round left without access in detailed routing
+# (DRT-1231, runs 28 and 33, and again in this round's first try, half an
+# hour into routing): their surroundings are routed again from the start
+# (ECO_FREE_PINS in flow/scripts/eco_incremental.tcl; '?' stands for a
+# bracket or '$')
+ECO2_FREE_PINS_fecd_revb = u_fecd.g_lane?0?.u_deint.row_data?66??_DFF_P_/SE u_fecd.g_lane?1?.u_deint.lane_data?125??_DFF_P_/D
 # Round 2: run T11 lost 45 ps of the first round's setup when every net was
 # routed again, so setup keeps a wider margin, and branches are only moved
 # when they stand further out than the port skew limit allows. Single port
@@ -410,7 +421,8 @@ $(1)-eco2: $(call eco2_results,$(1))/6_final.gds
 $(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
   flow/scripts/eco_estimate.tcl
 	$$(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
-	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars)
+	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
+	  $$(if $$(ECO2_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO2_FREE_PINS_$(1))')
 
 $(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
 	cp $(call eco2_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_final.sdc

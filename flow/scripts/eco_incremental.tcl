@@ -139,6 +139,33 @@ proc eco_pin_region_nets {distance pins} {
 
 puts "eco: [eco_neighbour_nets $::env(ECO_NEIGHBOUR_UM)] neighbouring nets to route again"
 
+# Pins that an earlier try of the same round left without access
+# (ECO_FREE_PINS, glob patterns on cell/pin with the backslashes left out,
+# '?' standing for a bracket or '$') have their surroundings routed again
+# from the start, as the retry below would after the stop, which comes
+# half an hour into routing at a top.
+if {[info exists ::env(ECO_FREE_PINS)] && [llength $::env(ECO_FREE_PINS)] > 0} {
+  set free_pins {}
+  set free_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $::env(ECO_FREE_PINS) {
+      set slash [string last / $pattern]
+      if {[string match [string range $pattern 0 [expr {$slash - 1}]] $plain]} {
+        lappend free_pins [$inst getName]/[string range $pattern [expr {$slash + 1}] end]
+        lappend free_cells [$inst getName]
+      }
+    }
+  }
+  if {[llength $free_pins] != [llength $::env(ECO_FREE_PINS)]} {
+    error "eco: ECO_FREE_PINS names [llength $::env(ECO_FREE_PINS)] pins, [llength $free_pins] found ($free_pins)"
+  }
+  set reach [expr {max(1.0, 2.0 * $::env(ECO_NEIGHBOUR_UM))}]
+  puts "eco: pins freed ahead of routing: $free_pins,\
+    [eco_neighbour_nets $reach $free_cells] nets of the cells around them and\
+    [eco_pin_region_nets $reach $free_pins] nets whose guides pass within $reach um"
+}
+
 # Pin access of every cell before the hours of detailed routing
 source_step_tcl PRE DETAIL_ROUTE
 if {[catch {pin_access} message]} {

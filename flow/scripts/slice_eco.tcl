@@ -619,11 +619,78 @@ if {[info exists ::eco_idle_taken]} {
 }
 
 # ------------------------------------------------------------------------------
+# Net splits
+# ------------------------------------------------------------------------------
+
+# A driver named in ECO_SPLIT_DRIVERS keeps its loads within ECO_SPLIT_UM
+# (Manhattan, from the driver) and hands the others to a new buffer of its
+# own cell at their centroid, so that the far loads get a sharp edge and the
+# near ones a lighter net. repair_design, which buffers every net near the
+# slew limit with its own choice of cells and places, is then left out
+# (ECO_SKIP_REPAIR_DESIGN = 1).
+set split_drivers [expr {[info exists ::env(ECO_SPLIT_DRIVERS)] ? $::env(ECO_SPLIT_DRIVERS) : {}}]
+set split_reach [expr {[info exists ::env(ECO_SPLIT_UM)] ? $::env(ECO_SPLIT_UM) : 30.0}]
+foreach name $split_drivers {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    error "eco: split driver $name not found"
+  }
+  set output [$driver getFirstOutput]
+  set net [$output getNet]
+  set master [$driver getMaster]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {[eco_distance $dx $dy $lx $ly] > $split_reach} {
+      lappend far $iterm
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+  }
+  if {[llength $far] == 0} {
+    error "eco: $name has no load beyond $split_reach um"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set index 1
+  while {[$block findInst eco_split_$index] ne "NULL" || [$block findNet eco_split_${index}_net] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block $master eco_split_$index]
+  $inst setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+  $inst setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block eco_split_${index}_net]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst getFirstOutput] connect $split_net
+  lassign [$inst getLocation] bx by
+  puts [format "eco: %s (%s, %d loads): %d loads beyond %.0f um to eco_split_%d at %.1f %.1f um" \
+    $name [$master getName] [expr {[llength [$net getITerms]] - 2 + [llength $far]}] [llength $far] $split_reach \
+    $index [expr {$bx / double($units)}] [expr {$by / double($units)}]]
+}
+if {[llength $split_drivers] > 0} {
+  eco_restore_parasitics
+  eco_timing "net splits"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design_helper
-eco_timing "repair_design"
+if {[info exists ::env(ECO_SKIP_REPAIR_DESIGN)] && $::env(ECO_SKIP_REPAIR_DESIGN)} {
+  puts "eco: repair_design left out"
+} else {
+  repair_design_helper
+  eco_timing "repair_design"
+}
 
 repair_timing_helper -setup
 eco_timing "setup repair"
