@@ -34,7 +34,9 @@ ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice
 ECO6_LEVELS   ?= fecd_slice
 ECO7_LEVELS   ?= fecd_slice
-variant        = $(if $(filter $(1),$(ECO7_LEVELS)),eco7,$(if $(filter $(1),$(ECO6_LEVELS)),eco6,$(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base)))))))
+# Tops in ECO2VT_LEVELS take a threshold-voltage step on their second round
+ECO2VT_LEVELS ?=
+variant        = $(if $(filter $(1),$(ECO2VT_LEVELS)),eco2vt,$(if $(filter $(1),$(ECO7_LEVELS)),eco7,$(if $(filter $(1),$(ECO6_LEVELS)),eco6,$(if $(filter $(1),$(ECO5_LEVELS)),eco5,$(if $(filter $(1),$(ECO4_LEVELS)),eco4,$(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,base))))))))
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
@@ -451,6 +453,29 @@ $(call eco3_results,$(1))/6_final.odb: | $(call eco3_results,$(1))/6_final.gds
 	test -f $$@
 endef
 $(foreach top,$(TOPS),$(eval $(call top_eco_rules,$(top))))
+
+# Threshold-voltage step on a top's second round (flow variant eco2vt), as
+# the slice's sixth step: SLVT swaps on the setup paths, outside the port
+# cones, with no routing (flow/scripts/vt_eco.tcl). A top in ECO2VT_LEVELS
+# is signed off on it.
+eco2vt_results = $(BUILD)/$(1)/results/asap7/$(1)/eco2vt
+define top_vt_rules
+.PHONY: $(1)-eco2vt
+$(1)-eco2vt: $(call eco2vt_results,$(1))/6_final.gds
+
+$(call eco2vt_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/vt_eco.tcl
+	$$(call orfs,$(1)) FLOW_VARIANT=eco2vt run RUN_SCRIPT=$$(CURDIR)/flow/scripts/vt_eco.tcl \
+	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_vt_eco \
+	  VT_TARGET_PS=8 VT_PATHS=50 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(call eco2vt_results,$(1))/6_final.gds: $(call eco2vt_results,$(1))/6_1_fill.odb
+	cp $(call eco2vt_results,$(1))/6_1_fill.sdc $(call eco2vt_results,$(1))/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=eco2vt do-6_report do-gds
+
+$(call eco2vt_results,$(1))/6_final.odb: | $(call eco2vt_results,$(1))/6_final.gds
+	test -f $$@
+endef
+$(foreach top,$(TOPS),$(eval $(call top_vt_rules,$(top))))
 
 # ------------------------------------------------------------------------------
 # Hand-off views

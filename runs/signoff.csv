@@ -31,15 +31,15 @@ fecd_revb,timed_endpoints,25456
 fecd_revb,wire_length_um,982663
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
-fecd_slice,cell_area_um2,8897.33
+fecd_slice,cell_area_um2,8897.5
 fecd_slice,core_area_um2,38489.8
 fecd_slice,die_area_um2,39393.5
 fecd_slice,excepted_endpoints,0
 fecd_slice,exceptions,2
-fecd_slice,hold_slack_ns,0.004041
+fecd_slice,hold_slack_ns,0.003249
 fecd_slice,period_ns,1
-fecd_slice,power_mw,52.3385
-fecd_slice,setup_slack_ns,0.001826
+fecd_slice,power_mw,52.338
+fecd_slice,setup_slack_ns,0.003997
 fecd_slice,synth_cells,62570
 fecd_slice,timed_endpoints,30886
-fecd_slice,wire_length_um,648720
+fecd_slice,wire_length_um,648750

@@ -78,9 +78,9 @@ model = ["sim/fakeram7_64x256.sv"]
 # The slice is signed off on its own and taken here by its views
 [[macro]]
 name  = "fecd_slice"
-lef   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/fecd_slice.lef"
-gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/6_final.gds"
-lib   = { slow = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/fecd_slice_slow.lib", typical = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/fecd_slice_typ.lib", fast = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/fecd_slice_fast.lib" }
+lef   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/fecd_slice.lef"
+gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/6_final.gds"
+lib   = { slow = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/fecd_slice_slow.lib", typical = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/fecd_slice_typ.lib", fast = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/fecd_slice_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -7,8 +7,8 @@ design = "designs/fecd_slice.json"
 
 [files]
 synth = "build/flow/fecd_slice/results/asap7/fecd_slice/base/1_2_yosys.v"
-odb   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/6_final.odb"
-gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco6/6_final.gds"
+odb   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/6_final.odb"
+gds   = "build/flow/fecd_slice/results/asap7/fecd_slice/eco7/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
