@@ -28,7 +28,7 @@ ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # Levels in ECO2_LEVELS take a second round on the first round's layout,
 # those in ECO3_LEVELS a third on the second's, and so on up to ECO7_LEVELS
 # (the slice's sixth step swaps threshold voltages only).
-ECO2_LEVELS   ?= fecd_slice fecd
+ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
 ECO3_LEVELS   ?= fecd_slice fecd
 ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice
@@ -378,6 +378,18 @@ ECO3_UNDO_fecd = north2 1 lane1 1
 # (ECO_FREE_PINS in flow/scripts/eco_incremental.tcl; '?' stands for a
 # bracket or '$')
 ECO2_FREE_PINS_fecd_revb = u_fecd.g_lane?0?.u_deint.row_data?66??_DFF_P_/SE u_fecd.g_lane?1?.u_deint.lane_data?125??_DFF_P_/D
+# Rev B's third round repairs hold alone. Its second round (run 36, T18a)
+# passes setup (+22.1 ps at SS) and slew, and misses hold at FF by 17.7 ps
+# on 61 endpoints, lane data into the SRAMs' write data: the SRAM's clock
+# now comes through the second round's slew repeater on its leaf's input
+# (slew_eco38775, 84.6 ps at FF with its wire). The clock steps and slew
+# repair are held off (bounds no register or net reaches), setup is not
+# repaired, and the new nets are estimated with the platform's own wire RC,
+# since the scaled RC, which serves setup, makes hold look better than it
+# routes. The pins of the second round are freed ahead of routing again.
+ECO3_VARS_fecd_revb = ECO_BRANCH_MARGIN_PS=100 ECO_OUTLIER_PS=100 ECO_OUTLIER_LATE_PS=100 \
+  ECO_CLOCK_SLEW_PS=100 SLEW_MARGIN=0 SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=20 ECO_ESTIMATE_SCALE=1.0
+ECO3_FREE_PINS_fecd_revb = $(ECO2_FREE_PINS_fecd_revb)
 # Round 2: run T11 lost 45 ps of the first round's setup when every net was
 # routed again, so setup keeps a wider margin, and branches are only moved
 # when they stand further out than the port skew limit allows. Single port
@@ -443,7 +455,8 @@ $(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb fl
   $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib)
 	$$(call orfs,$(1)) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
-	  $$(if $$(ECO3_UNDO_$(1)),ECO_BRANCH_UNDO='$$(ECO3_UNDO_$(1))')
+	  $$(if $$(ECO3_UNDO_$(1)),ECO_BRANCH_UNDO='$$(ECO3_UNDO_$(1))') $$(ECO3_VARS_$(1)) \
+	  $$(if $$(ECO3_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO3_FREE_PINS_$(1))')
 
 $(call eco3_results,$(1))/6_final.gds: $(call eco3_results,$(1))/6_1_fill.odb
 	cp $(call eco3_results,$(1))/6_1_fill.sdc $(call eco3_results,$(1))/6_final.sdc
