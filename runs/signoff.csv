@@ -9,7 +9,7 @@ fecd,exceptions,14
 fecd,hold_slack_ns,0.015052
 fecd,max_delays_ns,11
 fecd,period_ns,1
-fecd,power_mw,283.495
+fecd,power_mw,283.493
 fecd,setup_slack_ns,0.022098
 fecd,synth_cells,11866
 fecd,timed_endpoints,25456
