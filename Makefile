@@ -29,7 +29,7 @@ ECO_LEVELS    ?= fecd_slice fecd fecd_revb
 # those in ECO3_LEVELS a third on the second's, and so on up to ECO7_LEVELS
 # (the slice's sixth step swaps threshold voltages only).
 ECO2_LEVELS   ?= fecd_slice fecd fecd_revb
-ECO3_LEVELS   ?= fecd_slice fecd
+ECO3_LEVELS   ?= fecd_slice fecd fecd_revb
 ECO4_LEVELS   ?= fecd_slice
 ECO5_LEVELS   ?= fecd_slice
 ECO6_LEVELS   ?= fecd_slice

@@ -16,19 +16,19 @@ fecd,timed_endpoints,25456
 fecd,wire_length_um,871906
 fecd_revb,bench_latency_cycles,473
 fecd_revb,bench_throughput_gbps,230.4
-fecd_revb,cell_area_um2,4828.58
+fecd_revb,cell_area_um2,4907.41
 fecd_revb,core_area_um2,244282
 fecd_revb,die_area_um2,246588
 fecd_revb,excepted_endpoints,820
 fecd_revb,exceptions,14
-fecd_revb,hold_slack_ns,-0.044598
+fecd_revb,hold_slack_ns,0.010119
 fecd_revb,max_delays_ns,11
 fecd_revb,period_ns,1
-fecd_revb,power_mw,75.4518
-fecd_revb,setup_slack_ns,-0.046091
+fecd_revb,power_mw,284.949
+fecd_revb,setup_slack_ns,0.018501
 fecd_revb,synth_cells,12063
 fecd_revb,timed_endpoints,25456
-fecd_revb,wire_length_um,982663
+fecd_revb,wire_length_um,983076
 fecd_slice,bench_latency_cycles,473
 fecd_slice,bench_throughput_gbps,230.4
 fecd_slice,cell_area_um2,8897.5

@@ -10,8 +10,8 @@ patience = 3
 
 [files]
 synth = "build/flow/fecd_revb/results/asap7/fecd_revb/base/1_2_yosys.v"
-odb   = "build/flow/fecd_revb/results/asap7/fecd_revb/eco2/6_final.odb"
-gds   = "build/flow/fecd_revb/results/asap7/fecd_revb/eco2/6_final.gds"
+odb   = "build/flow/fecd_revb/results/asap7/fecd_revb/eco3/6_final.odb"
+gds   = "build/flow/fecd_revb/results/asap7/fecd_revb/eco3/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
