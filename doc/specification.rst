@@ -460,8 +460,9 @@ stage. A net not driven by a buffer gets a buffer for each group, or one
 beside a distant group. This mends the Wishbone register tree, whose leaves
 spread over 80 um.
 
-Further ECO rounds (``make LEVEL-eco2``, ``make fecd-eco3``, ``make
-fecd_slice-eco3`` to ``make fecd_slice-eco5``) start
+Further ECO rounds (``make LEVEL-eco2``, ``make TOP-eco3``, ``make
+fecd_slice-eco3`` to ``make fecd_slice-eco5`` and ``make
+fecd_slice-eco7``) start
 from the previous round's routed layout and route only the changed nets,
 and the nets of cells within 1 um of a new or moved cell in its row (of
 the cells that touch one in the slice's fourth and fifth rounds), among
@@ -485,12 +486,20 @@ scaled by 1.15 at the tops and 1.3 in the slice. A top round may take out
 delay stages that the first round put in front of a branch (the base
 top's third round takes one from the north band's branch and one from
 lane 1's). A pin that the router finds without access (DRT-1231) has its
-cell's nets and those of its row neighbours routed again, up to three
-more times. The slice's last step (``make fecd_slice-eco6``) swaps cells
-on its worst paths to their SLVT flavour, which has the same pins and
-obstructions, so the routed wires stay; registers, cells that drive clock
-nets and the cells in the port cones are left alone, so that the slice's
-views keep their arcs, and a swap that takes hold under 15 ps is undone.
+cell's nets, those of its row neighbours and the nets whose route guides
+pass over it routed again, up to three more times, and a round can free
+the pins that an earlier try left without access before it routes (Rev
+B's second and third rounds). The slice's sixth step (``make
+fecd_slice-eco6``) swaps cells on its worst paths to their SLVT flavour,
+which has the same pins and obstructions, so the routed wires stay;
+registers, cells that drive clock nets and the cells in the port cones
+are left alone, so that the slice's views keep their arcs, and a swap
+that takes hold under 15 ps is undone. Its seventh round (``make
+fecd_slice-eco7``) hands the loads of one long net (place16815) beyond 28
+um to a new buffer of the driver's cell at their centroid and changes
+nothing else. Rev B's third round repairs hold alone, with unscaled
+estimates, since the scaled wire RC that serves setup makes hold look
+better than it routes.
 
 The slice enters the tops' timing through its Liberty views, which are
 written from the routed slice one corner a session. write_timing_model

@@ -59,6 +59,10 @@ utilization counts cells, taps and macros over the core.
    31    843aedd     fecd_slice  Vt swap    +1.8      0           +4.0      -           0      9,009        47.7%
    32    986cba8     fecd        ECO 3      +22.1     0           +15.1     -           0      -            69.5%
    33    dd20b98     fecd_revb   ECO 2      stopped   -           -         -           -      -            -
+   34    41a0731     fecd_slice  ECO 7      -10.2     -44         +3.0      -           0      -            -
+   35    0b773ac     fecd_slice  ECO 7      +4.0      0           +3.2      -           0      9,009        47.7%
+   36    0b773ac     fecd_revb   ECO 2      +22.1     0           -17.7     -           0      -            -
+   37    c21ddba     fecd_revb   ECO 3      +18.5     0           +10.1     -           0      -            71.8% 
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -127,6 +131,19 @@ hold at SS; runs 30 and 31 are sign-off's (S10, S11) and run 32's is
 T15, hold the worst of the three corners. Run 30's commit is the last of
 the fifth round's script fixes (the round ran from the working tree of
 0c26c1e's parent with that fix).
+
+Note 14: runs 34 to 37 are recorded in runs/13-last-rounds.rst. Run 34
+is the slice's seventh round as first tried (repair_design on every net
+near the slew limit), timed in sta with its own extraction and not kept;
+run 35 is the seventh round that splits one net, on run 31 (8 threads).
+Run 36 is Rev B's second round on run 24 with the run 31 slice's views
+(7 threads), run 37 its third on run 36 with the run 35 slice's views (6
+threads). Timing of runs 35 to 37 is sign-off's (S12, T18a and T18b),
+hold the worst of the three corners.
+S12 ran while the last commit was 0b773ac, with the sign-off
+configuration (the slice's run 35 files, pending rows taken out) that
+9a946f2 records; T18b and T18 ran likewise with the configuration that
+f3ff29f records, and T18a with that of c21ddba.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -339,6 +356,38 @@ The testbench and mutant runs are recorded in the same way.
    CI14  45126aa     .ci/run on a clean clone             9 passed, 0 failed, 1,735 s with 4 threads,
                                                           niced beside a top ECO round and sign-off
                                                           runs
+   CI15  0b773ac     .ci/run on a clean clone             9 passed, 0 failed, 1,819 s with 4 threads,
+                                                          niced beside slice and Rev B rounds
+   O7    0b773ac     make check-final, scan-sim and       PASS: utilization 47.7%, SLVT 21.2% of
+                     pin-swaps on the slice, run 35       69,430 cells; 4 chains shift; 122 pin
+                                                          swaps, each keeping its cell's function
+   S12   9a946f2     signoff fecd_slice, whole run,       SIGNOFF PASS, 27 checks: setup +4.0 ps at
+                     -j 6 --record, on run 35             SS, hold +3.2 ps at FF, slew 0.281 ns at
+                                                          FF, drc, lvs, mutants among them, 1,403 s
+   T18a  c21ddba     signoff fecd_revb --only slack,      setup +22.1 ps, slew and port skew (39.4
+                     clocks,electrical, run 36 with the   ps) pass; hold -17.7 ps at FF on 61 SRAM
+                     run 35 slice                         write data endpoints; clocks and
+                                                          electrical FAIL only on their stale rows
+   T17   9a946f2     signoff fecd, whole run, -j 6        SIGNOFF PASS, 29 checks with levels, drc
+                     --record, on run 32 merged with      and mutants: setup +22.1 ps, hold +15.1
+                     the run 35 slice                     ps at FF, port skew 45.8 ps, 3,958 s
+   F7    9a946f2     make flat-timing-fecd, runs 32       PASS: setup +4.3 ps, hold +23.8 ps at SS
+                     and 35                               and +8.2 ps at FF
+   O8    9a946f2     make check-final-fecd and            PASS: utilization 69.5%, SLVT 4.5%,
+                     scan-sim-fecd, run 32 with run 35    channel 9.98 um; all 20 chains shift
+   T18b  f3ff29f     signoff fecd_revb --only slack,      every item passes: setup +18.5 ps, hold
+                     electrical, run 37                   +10.1 ps at FF, slew 0.308 ns at SS; FAIL
+                                                          only on the stale pending rows
+   F8    f3ff29f     make flat-timing-fecd_revb, runs     PASS: setup +4.3 ps, hold +17.8 ps at SS
+                     37 and 35                            and +8.2 ps at FF
+   O9    f3ff29f     make check-final-fecd_revb and       PASS: utilization 71.8%, SLVT 4.2% of
+                     scan-sim-fecd_revb, run 37 with      40,652 cells, pins and macros at the
+                     run 35                               base's coordinates; all 20 chains shift
+   T18   f3ff29f     signoff fecd_revb, whole run, -j 8   SIGNOFF PASS, 29 checks with levels, drc
+                     --record, on run 37 with the run     and mutants: setup +18.5 ps, hold +10.1
+                     35 slice                             ps at FF, port skew 40.1 ps, 3,006 s
+   CI16  2850c8a     .ci/run on a clean clone             9 passed, 0 failed, 1,896 s with 4 threads,
+                                                          niced beside sign-off run T18
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -14,78 +14,73 @@ built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 *fecd routed after its third ECO round (run 32): four hardened slices in
 a row over their SRAM pairs, the input register in the south-west corner
 beside its pins, the input bus running east under the slices, the output
-stage in the north band. Fill is left out. The slice after its last step
-(run 31), Rev B after its first round (run 24), and the placed tops are in
-doc/pictures/.*
+stage in the north band. Fill is left out. The slice after its seventh
+round (run 35), Rev B after its third round (run 37), and the placed tops
+are in doc/pictures/.*
 
-**Status: not signed off.** Every level was rebuilt from commit 4742586
-(runs 19 to 21, runs/09-rebuild.rst) and then taken through ECO rounds on
-its routed database: a first round with every net routed again (runs 22
-to 24, runs/10-routed-eco.rst), then rounds that route only the changed
-nets among the old wires (runs 25 to 30, runs/11-second-round.rst and
-runs/12-closing-rounds.rst), and for the slice a last step that swaps
-threshold voltages without routing (run 31). The layouts that sign-off
-reads are the slice's run 31, the base top's third round (run 32) and Rev
-B's first round (run 24), each top with the run 31 slice. The figures
-below are from the runs in runs/README.rst at the commits they name. RTL
-freeze is declared at commit b179396 (section 9.2 of the specification).
+**Status: every level reads SIGNOFF PASS (S12, T17, T18); a single
+clean `make signoff` from an empty build folder has not been run (see
+Open).** The figures below come from the sign-off runs S12 and T17
+(configuration of commit 9a946f2) and T18 (configuration of commit
+f3ff29f), and from earlier runs at the commits that runs/README.rst
+names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
+runs/09-rebuild.rst) and then taken through ECO rounds on its routed
+database: a first round with every net routed again (runs 22 to 24,
+runs/10-routed-eco.rst), then rounds that route only the changed nets
+among the old wires (runs/11-second-round.rst, runs/12-closing-rounds.rst
+and runs/13-last-rounds.rst), for the slice a threshold-voltage step
+without routing (run 31) and a last round that puts the far loads of one
+long net on a buffer of their own (run 35). The layouts that sign-off
+reads are the slice's run 35, the base top's third round (run 32) and Rev
+B's third round (run 37), each top with the run 35 slice. RTL freeze is
+declared at commit b179396 (section 9.2 of the specification).
 
-The slice's whole run on run 31 (S11) passes setup (+1.8 ps at SS) and
-hold at every corner (+4.0 ps at FF), clocks, DRC, LVS, IR drop,
-equivalence, gate simulation, mutants and every other check but one:
-10 pins on the net of place16815 are over the slew limit at FF, by at most
-6.8 ps (0.3268 against 0.32 ns). Its verdict reads FAIL only because the
-pending row for its setup had nothing left to cover; the row is now taken
-out. The base top's third round (run 32, T15) passes setup (+22.1 ps at SS),
-hold at every corner (+15.1 ps at FF), port register skew (45.8 ps at SS,
-with one first-round delay stage taken out of the north band's branch and
-one out of lane 1's), slew and IR drop, and every other check it ran but
-`levels` and LVS. T15's LVS read a GDS merged with the run 30 slice, with
-whose views the round was started (runs 30 and 31 have the same views,
-since run 31 changed no cell in the slice's port cones); merged again
-with the run 31 slice, LVS passes (T15l). Its verdict in T15 also reads FAIL on
-the pending rows for setup and port skew, which had nothing left to cover
-and are taken out; run again without them (T15b), slack, clocks and
-electrical pass. Flat timing of run 32 with the run 31 slice
-passes (setup +2.1 ps, hold +8.2 ps at FF). Rev B stays at its first round (run 24): its second round
-stopped three times in detailed routing on a pin without access
-(DRT-1231) on cells that no new cell stands beside. With the run 31 slice
-(T16) it misses setup by 46.1 ps on 4 endpoints into lane 1's slice and
-hold by 44.6 ps at FF on 150 endpoints, and 12 pins are over the slew
-limit at SS. The tops' `levels` check stays open while the slice is not
-PASS. `mutants` judges only the RTL and bench, which are unchanged since
-runs M4 and M5, and was run with the slice (S11); the tops' DRC is run on
-its own with `--only drc`: it passes on run 32 with the run 31 slice
-(T15d); Rev B's last DRC is T12d.
+The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
+at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
+LVS, IR drop, equivalence, gate simulation and mutants. The base top's
+whole run on run 32 with the run 35 slice (T17) reads SIGNOFF PASS with
+every check, `levels`, `drc` and `mutants` among them: setup +22.1 ps at
+SS, hold +15.1 ps at FF, port register skew 45.8 ps, slew 0.309 ns at
+SS, IR drop 1.21%. Rev B's whole run on its third round (run 37) with
+the run 35 slice (T18) reads SIGNOFF PASS, 29 checks: setup +18.5 ps at
+SS, hold +10.1 ps at FF, port register skew 40.1 ps, slew 0.308 ns at
+SS, IR drop 0.93%. Flat timing across the hierarchy passes on both tops
+(`make flat-timing-TOP`). What stays open is in the
+list at the end of the next section: above all, no single `make signoff`
+invocation has built the three levels from a clean checkout; the layouts
+come from stage targets and ECO rounds run one after another over several
+sessions.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | passes, +1.8 ps WNS (u_control.step_word[0] to u_window.g_bank[1].target[30]) | S11, run 31 |
-| Hold, slice | >= 0 at every corner | passes (+4.0 ps worst, FF) | S11, run 31 |
-| Port register skew, slice | within 50 ps of the mean | passes at every corner | S11, run 31 |
-| Slew, slice | <= 0.32 ns | 10 pins over at FF (worst 0.3268 ns, the loads of place16815); SS and TT pass | S11, run 31 |
-| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | passes, +22.1 ps WNS (u_reset_sync.rst_n_out to u_control.count_high[61]) | T15, run 32 |
-| Hold, fecd | >= 0 at every corner | passes (+15.1 ps worst, FF) | T15, run 32 |
-| Port register skew, fecd | within 50 ps of the mean | passes, 45.8 ps at SS (out_data[83] at 653.9 ps, mean 608.0 ps) | T15, run 32 |
-| Slew, fecd | <= 0.32 ns | passes (0.309 ns worst, SS) | T15, run 32 |
-| Core clock at SS, fecd_revb | 1.0 ns | -46.1 ps WNS, 4 endpoints (lane 1 row data into its slice, with the run 31 slice) | T16, run 24 |
-| Hold, fecd_revb | >= 0 at every corner | SS passes, -8.6 ps TT (2), -44.6 ps FF (150, SRAM write data and lane to lane) | T16, run 24 |
-| Flat timing, fecd | setup and hold >= 0 | passes: +2.1 ps setup, hold +24.0 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 31 |
-| Flat timing, fecd_revb | setup and hold >= 0 | -28.4 ps setup, hold +6.3 ps at SS and -44.6 ps at FF (the misses of T16) | make flat-timing-fecd_revb, runs 24 and 31 |
-| DRC, LVS, IR drop | clean, 1.5% per level | slice pass (S11); fecd IR drop passes (T15, 1.21%), LVS passes (T15l, the GDS merged with the run 31 slice) and DRC passes (T15d, 520 of 2,600 windows); Rev B LVS and IR drop pass (T16), DRC passed on run 24 with the run 22 slice (T12d) and was not run again since | S11, T15, T15l, T15d, T16 |
-| Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125 |
-| Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S11, T15, T16 |
-| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S11, T15, T16 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S11 |
-| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,429 routed | S11 (synthesis), run 31 (floorplan check) |
-| SLVT share | <= 28% | 21.2% of slice cells routed; 4.5% of the base top's | runs 31 and 32 (floorplan check) |
-| Slice utilization | 48% on the final layout | 47.7% routed, core 138.7 x 277.6 um | run 31 (floorplan check) |
-| Die | goal from the slice outline | fecd 640.7 x 396.9 um (0.254 mm2), fecd_revb 640.7 x 384.9 um (0.247 mm2) | runs 20, 21 |
-| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | run 32 |
-| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 32, 24 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | passes, +4.0 ps WNS (u_control.loading[5] to u_window.g_bank[2].g_window.u_bank.syndrome[97]) | S12, run 35 |
+| Hold, slice | >= 0 at every corner | passes: +26.5 ps SS, +17.0 ps TT, +3.2 ps FF | S12, run 35 |
+| Port register skew, slice | within 50 ps of the mean | passes, 24.1 ps at SS | S12, run 35 |
+| Slew, slice | <= 0.32 ns | passes, 0.281 ns worst (FF) | S12, run 35 |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | passes, +22.1 ps WNS (u_reset_sync.rst_n_out to u_control.count_high[61]) | T17, run 32 |
+| Hold, fecd | >= 0 at every corner | passes: +28.4 ps SS, +25.7 ps TT, +15.1 ps FF | T17, run 32 |
+| Port register skew, fecd | within 50 ps of the mean | passes, 45.8 ps at SS | T17, run 32 |
+| Slew, fecd | <= 0.32 ns | passes, 0.309 ns worst (SS) | T17, run 32 |
+| Core clock at SS, fecd_revb | 1.0 ns, setup slack >= 0 | passes, +18.5 ps WNS (u_fecd.g_lane[0].slice_rst_n into its slice) | T18, run 37 |
+| Hold, fecd_revb | >= 0 at every corner | passes: +17.8 ps SS, +18.5 ps TT, +10.1 ps FF | T18, run 37 |
+| Port register skew, fecd_revb | within 50 ps of the mean | passes, 40.1 ps at SS | T18, run 37 |
+| Slew, fecd_revb | <= 0.32 ns | passes, 0.308 ns worst (SS) | T18, run 37 |
+| Flat timing, fecd | setup and hold >= 0 | passes: +4.3 ps setup, hold +23.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 35 |
+| Flat timing, fecd_revb | setup and hold >= 0 | passes: +4.3 ps setup, hold +17.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd_revb, runs 37 and 35 |
+| DRC, LVS, IR drop | clean, 1.5% per level | slice: pass, IR drop 0.39% (S12); fecd: pass, IR drop 1.21% (T17); fecd_revb: pass, IR drop 0.93% (T18) | S12, T17, T18 |
+| Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125; S12, T17, T18 |
+| Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125; T17 |
+| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S12, T17, T18 |
+| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S12, T17, T18 |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S12, T17, T18 |
+| Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,430 routed | S12 (synthesis), run 35 (floorplan check) |
+| SLVT share | <= 28% | 21.2% of slice cells routed; 4.5% of the base top's; 4.2% of Rev B's | runs 35, 32 and 37 (floorplan check) |
+| Slice utilization | 48% on the final layout | 47.7% routed, core 138.7 x 277.6 um | run 35 (floorplan check) |
+| Die | goal from the slice outline | fecd 640.7 x 396.9 um (0.254 mm2), fecd_revb 640.7 x 384.9 um (0.247 mm2) | T17, T18 |
+| Channels between slices | <= 15 um base, <= 10 um Rev B | 9.98 um (floorplan check) | runs 32, 37 |
+| Rev B pins | west, east, south at base coordinates | equal on the routed layouts; north pins 12 um lower in order (floorplan check) | runs 32, 37 |
 
 ## Closed and open
 
@@ -100,29 +95,34 @@ Closed in this state of the repository:
 - Every level built from one commit (4742586) in a clean build folder, in
   order, to GDS (runs 19 to 21), then through ECO rounds on the routed
   database with the extracted parasitics: a first round with every net
-  routed again (runs 22 to 24, `make LEVEL-eco`), and rounds that route
-  only the changed nets among the old wires (slice runs 25, 27, 29 and 30,
-  `make fecd_slice-eco2` to `make fecd_slice-eco5`; base top runs 26 and
-  32, `make fecd-eco2` and `make fecd-eco3`), each with no routing
-  violation left, and a last slice step that swaps threshold voltages on
-  the routed database without routing (run 31, `make fecd_slice-eco6`).
-- Slice setup and hold: the slice's whole run on run 31 (S11) passes every
-  slack item at every corner and mode (+1.8 ps setup at SS, +4.0 ps hold
-  at FF), and `clocks`, `drc`, `lvs`, `ir`, `rtl`, `equiv`, `gatesim`,
-  `mutants` and `coverage` with them.
-- Base top timing and clocks: on run 32 with the run 31 slice, setup
-  (+22.1 ps at SS), hold at every corner (+15.1 ps at FF), port register
-  skew (45.8 ps at SS), clock slew, slew, IR drop (T15, T15b), LVS
-  (T15l) and DRC (T15d) pass, and so does flat timing across the hierarchy (+2.1 ps
-  setup, +8.2 ps hold at FF).
+  routed again (runs 22 to 24, `make LEVEL-eco`), rounds that route only
+  the changed nets among the old wires (slice runs 25, 27, 29, 30 and 35,
+  `make fecd_slice-eco2` to `make fecd_slice-eco5` and `make
+  fecd_slice-eco7`; base top runs 26 and 32, `make fecd-eco2` and `make
+  fecd-eco3`; Rev B runs 36 and 37, `make fecd_revb-eco2` and `make
+  fecd_revb-eco3`), each with no routing violation left, and a slice step
+  that swaps threshold voltages on the routed database without routing
+  (run 31, `make fecd_slice-eco6`).
+- Slice sign-off: the whole run on run 35 (S12) reads SIGNOFF PASS, 27
+  checks.
+- Base top sign-off: the whole run on run 32 with the run 35 slice (T17)
+  reads SIGNOFF PASS, 29 checks, `levels`, `drc` and `mutants` among
+  them; flat timing across the hierarchy passes.
+- Rev B sign-off: the whole run on run 37 with the run 35 slice (T18)
+  reads SIGNOFF PASS, 29 checks, `levels`, `drc` and `mutants` among
+  them; flat timing across the hierarchy passes.
+- Incremental routing no longer stops on a pin without access (DRT-1231):
+  the retry had looked the failing cell up without the backslashes that
+  odb keeps in flat names and freed nothing; it now frees the cell's
+  neighbours and the nets whose guides pass over the pin, and a round can
+  free known pins ahead of routing (ECO_FREE_PINS,
+  flow/scripts/eco_incremental.tcl).
 - Slice views written from its final layout one corner a session
-  (`make fecd_slice-eco6-views`), with setup arcs for a 100 ps input edge
-  and that edge as each input's limit. The tops take the slice's views and
-  GDS from its final layout (ECO6_LEVELS).
-- Whole `signoff` runs of the slice (S10 on run 30, S11 on run 31) with
-  their figures in runs/signoff.csv, and every check but `drc` and
-  `mutants` of the base top on run 32 (T15) and of Rev B on run 24 (T16),
-  each with the run 31 slice.
+  (`make fecd_slice-eco7-views`), with setup arcs for a 100 ps input edge
+  and that edge as each input's limit; the tops take the slice's views and
+  GDS from its final layout (ECO7_LEVELS), and `make TOP-merge` merges a
+  top's layout again with the slice's GDS. The tops' own views are written
+  the same way (LEVEL_CORNER.lib and LEF beside their final layout).
 - Own checks, each seen failing on a bad input: scan shift simulation
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
   in Icarus (`make xsim`), flat timing across the hierarchy
@@ -130,36 +130,29 @@ Closed in this state of the repository:
   and the slice's pin swap check (`make pin-swaps-fecd_slice`, self-test
   `make pin-swaps-selftest`). On the final layouts the floorplan check, the
   scan shift simulation and the pin swap check (122 swaps, each keeping
-  its cell's function) pass on the slice (run 31). On the base top (run
-  32) the floorplan check (utilization 69.5%, SLVT 4.5%, widest channel
-  9.98 um), the scan shift simulation of all 20 chains and flat timing
-  pass. Rev B's floorplan check passes on run 24 against run 32 (pins at
-  base coordinates), its chains shift on run 24 with the run 31 slice,
-  and its flat timing reads the figures in the table above.
+  its cell's function) pass on the slice (run 35); the floorplan check
+  (utilization 69.5%, SLVT 4.5%, widest channel 9.98 um), the scan shift
+  simulation of all 20 chains and flat timing pass on the base top (run
+  32 with run 35); on Rev B (run 37 with run 35) the floorplan check
+  (utilization 71.8%, SLVT 4.2%, pins and macros at the base's
+  coordinates), the scan shift simulation of all 20 chains and flat
+  timing pass.
 - `make signoff` (builds in order, then the three sign-off runs and the own
   checks side by side) and `make handoff`.
 
-Open (each sign-off item in signoff/pending with its figure):
-- Slice slew: 10 pins over the limit at FF (worst 0.3268 ns against 0.32),
-  the loads of place16815 (BUFx8 SLVT, 51 loads), whose net the fifth
-  round routed again and which came out long. Its driver is the fastest
-  flavour already, so the net needs a buffer and one more routing round,
-  which did not fit in this state's time beside the tops' rounds.
-- Rev B: its second round (`make fecd_revb-eco2`) stopped in detailed
-  routing on a pin without access (DRT-1231) in three tries (runs 28 and
-  33), on old cells with no new cell beside them; the cause is not found.
-  Run 24 stays, with setup -46.1 ps on 4 endpoints into lane 1's slice,
-  hold -44.6 ps at FF on 150 endpoints, 12 slew pins and port register
-  skew 61.9 ps on one chain head (T16). Its DRC was not run again since
-  run T12d (run 24 with the run 22 slice).
-- The tops' `levels` check stays open while the slice is not PASS.
-- Reproducibility: runs 19 to 33 were built by their stage targets with
-  the thread counts in runs/README.rst, not by one `make signoff`, which
-  would use 4 threads and so place and route differently, and would build
-  the tops' ECO rounds on the final slice's views where earlier rounds
-  used those of the slice of their day. A clean `make signoff` has not been
-  run as one invocation: the three levels with their ECO rounds take more
-  than a session of flow and sign-off.
+Open (signoff/pending is empty: every sign-off item of the three levels
+passes in S12, T17 and T18):
+- One clean `make signoff`, a single invocation that builds every level
+  from a clean checkout to GDS and runs the three sign-off runs, has not
+  been run. The layouts come from stage targets and ECO rounds run one
+  after another over several sessions (runs 19 to 37), at
+  the thread counts in runs/README.rst, where `make signoff` would use 4
+  threads and so place and route differently; the tops' rounds also read
+  the slice views of their day (runs 30 and 31), which differ from the
+  final slice's by tenths of a picosecond. The chain from a clean checkout
+  (the base flow, seven slice rounds, three top rounds each) takes more
+  than a session of 8 hours on this machine, so it cannot be shown within
+  one.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
@@ -170,9 +163,14 @@ Open (each sign-off item in signoff/pending with its figure):
 - ECO rounds that route only the changed nets lose setup between their
   own figures before routing and sign-off's after it: the changed nets
   come out with 1.14 (base top) to 1.54 times (slice) their estimated
-  wire delay, up to 3.8 times on single nets. The rounds now estimate
-  them with the wire RC scaled by 1.15 (tops) and 1.3 (slice); the slice's
-  fifth round still lost 40 ps on one path (runs/12-closing-rounds.rst).
+  wire delay. The rounds estimate them with the wire RC scaled by 1.15
+  (tops) and 1.3 (slice), which serves setup but makes hold look better
+  than it routes: Rev B's second round read +15.3 ps of hold at FF
+  before routing and -17.7 ps after (T18a), and its third round repaired hold
+  with unscaled estimates.
+- Margins are thin where sign-off passes: the slice has +4.0 ps of setup
+  and +3.2 ps of hold at FF, and each slice round's detailed routing takes
+  about 26 minutes and 29 GB however few nets change.
 
 ## Building and testing
 
@@ -194,22 +192,27 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of 45126aa passed its 9 steps in 28.9 minutes
-with 4 threads beside a top ECO round and sign-off runs
-(23.5 minutes on an otherwise idle machine at e4e045d), over the aim of
-20; the mutants with coverage and the slice's placement take most of it.
+rehearsal on a clean clone of 2850c8a passed its 9 steps in 31.6 minutes
+with 4 threads beside a whole sign-off run (CI16; 23.5 minutes on an
+otherwise idle machine at e4e045d), over the aim of 20; the mutants with
+coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
 variant eco, with `make LEVEL-eco-route` for its routing alone; ECO_LEVELS
 names the levels whose sign-off layout it is, ECO2_LEVELS those that take
 a second round, `make LEVEL-eco2`, ECO3_LEVELS a third, `make
-LEVEL-eco3`, and ECO4_LEVELS to ECO6_LEVELS the slice's fourth and fifth
-rounds and its threshold-voltage step, `make fecd_slice-eco4` to `make
-fecd_slice-eco6`), `make pin-swaps-fecd_slice`, `make report-LEVEL REPORT_STAGE=...`
-(timing of a stage), `make signoff`, `make handoff`, `make pictures`, and
-`python3 model/gen_cases.py` to regenerate the cases. NUM_CORES sets the
-threads of a flow run (default 4).
+LEVEL-eco3`, ECO4_LEVELS to ECO7_LEVELS the slice's fourth and fifth
+rounds, its threshold-voltage step and its seventh round, `make
+fecd_slice-eco4` to `make fecd_slice-eco7`, and ECO2VT_LEVELS a top's
+threshold-voltage step on its second round, `make TOP-eco2vt`, which no
+top uses), `make TOP-merge` (a top's final layout merged again with the
+slice's GDS), `make pin-swaps-fecd_slice`, `make report-LEVEL
+REPORT_STAGE=...` (timing of a stage), `make signoff`, `make handoff`,
+`make pictures`, and `python3 model/gen_cases.py` to regenerate the
+cases. NUM_CORES sets the threads of a flow run (default 4). The rules go
+by file dates: after a fresh checkout every round looks out of date, so a
+single round is run with make's `-o` for the layouts before it.
 
 ## Repository
 
