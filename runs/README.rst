@@ -388,6 +388,8 @@ The testbench and mutant runs are recorded in the same way.
                      35 slice                             ps at FF, port skew 40.1 ps, 3,006 s
    CI16  2850c8a     .ci/run on a clean clone             9 passed, 0 failed, 1,896 s with 4 threads,
                                                           niced beside sign-off run T18
+   CI17  83a0b11     .ci/run on a clean clone             9 passed, 0 failed, 1,456 s with 8 threads
+                                                          on an otherwise idle machine
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -192,10 +192,10 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of 2850c8a passed its 9 steps in 31.6 minutes
-with 4 threads beside a whole sign-off run (CI16; 23.5 minutes on an
-otherwise idle machine at e4e045d), over the aim of 20; the mutants with
-coverage and the slice's placement take most of it.
+rehearsal on a clean clone of 83a0b11 passed its 9 steps in 24.3 minutes
+with 8 threads on an otherwise idle machine (CI17; 31.6 minutes with 4
+threads beside a whole sign-off run at 2850c8a, CI16), over the aim of
+20; the mutants with coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
