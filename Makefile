@@ -12,10 +12,34 @@ TOPS           = fecd fecd_revb
 # line. DFFHQx4 has no scan twin.
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# A stage is built again when the content of an input changes, not its date:
+# each tracked file gets back the date at which its content was first used
+# with this build folder (scripts/restamp.py, list in build/), so that a
+# fresh checkout beside a kept build folder finds the finished stages up to
+# date. Done once, by the outermost make.
+ifeq ($(MAKELEVEL),0)
+ifeq ($(shell python3 $(CURDIR)/scripts/restamp.py $(CURDIR)/build/source-dates.tsv --root $(CURDIR) >&2 && echo ok),)
+$(warning restamp: dates left as checked out, so make may build finished stages again)
+endif
+endif
+
+# Threads of a level's flow runs. Detailed routing gives the same layout
+# again only at the same thread count, so the counts of the runs that
+# sign-off reads are pinned here: CORES_<level> for the flow up to global
+# route, CORES_<level>_route for its detailed routing and CORES_<level>_eco
+# for its ECO rounds (slice: runs 19, 22 to 35; tops: runs 20 and 21). A
+# level without a count of its own takes NUM_CORES.
+CORES_fecd_slice       ?= 6
+CORES_fecd_slice_route ?= 10
+CORES_fecd_slice_eco   ?= 8
+CORES_fecd             ?= 6
+CORES_fecd_revb        ?= 6
+CORES_fecd_eco         ?= 7
+CORES_fecd_revb_eco    ?= 7
 orfs           = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
                    WORK_HOME=$(BUILD)/$(1) \
-                   NUM_CORES=$(NUM_CORES) \
+                   NUM_CORES=$(or $(CORES_$(1)$(2)),$(CORES_$(1)),$(NUM_CORES)) \
                    DONT_USE_CELLS='$(DONT_USE)' \
                    SLICE_RESULTS=$(call final,fecd_slice) \
                    $(if $(FECD_RTL),FECD_RTL=$(FECD_RTL))
@@ -69,10 +93,12 @@ $(1)-grt: $(2)
 	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
 
 $(1)-route: $(2)
-	$$(call orfs,$(1)) route
+	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),_route) route
 
 $(1)-finish: $(2)
-	$$(call orfs,$(1)) finish
+	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),_route) finish
 
 $(1)-views: $(1)-finish
 	$$(MAKE) $(call final,$(1))/$(1)_fast.lib
@@ -106,7 +132,7 @@ $(foreach top,$(TOPS),$(eval $(call level_rules,$(top),fecd_slice-views)))
 # Its 6_final views come from the stock final report and GDS steps, and its
 # timing views from abstract.tcl, one corner a session as for the base.
 ECO_RESULTS    = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco
-orfs_eco       = $(call orfs,fecd_slice) FLOW_VARIANT=eco
+orfs_eco       = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco
 
 .PHONY: fecd_slice-eco fecd_slice-eco-views
 fecd_slice-eco: $(ECO_RESULTS)/6_final.gds
@@ -146,7 +172,7 @@ fecd_slice-eco-views: $(ECO_RESULTS)/fecd_slice.lef
 # after the mean (they capture long input paths), and routes only the
 # changed nets, so that the other wires stay as the repair read them.
 ECO2_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco2
-orfs_eco2      = $(call orfs,fecd_slice) FLOW_VARIANT=eco2
+orfs_eco2      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco2
 .PHONY: fecd_slice-eco2 fecd_slice-eco2-views
 fecd_slice-eco2: $(ECO2_RESULTS)/6_final.gds
 
@@ -179,7 +205,7 @@ $(ECO2_RESULTS)/fecd_slice.lef: $(ECO2_RESULTS)/6_final.gds
 # levels up over repeaters at most 30 um apart, judged by their port
 # registers against the mean.
 ECO3_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco3
-orfs_eco3      = $(call orfs,fecd_slice) FLOW_VARIANT=eco3
+orfs_eco3      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco3
 .PHONY: fecd_slice-eco3 fecd_slice-eco3-views
 fecd_slice-eco3: $(ECO3_RESULTS)/6_final.gds
 
@@ -215,7 +241,7 @@ $(ECO3_RESULTS)/fecd_slice.lef: $(ECO3_RESULTS)/6_final.gds
 # nets and the cells that touch them, and frees a pin that the router finds
 # without access by routing its cell's nets again.
 ECO4_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco4
-orfs_eco4      = $(call orfs,fecd_slice) FLOW_VARIANT=eco4
+orfs_eco4      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco4
 .PHONY: fecd_slice-eco4 fecd_slice-eco4-views
 fecd_slice-eco4: $(ECO4_RESULTS)/6_final.gds
 
@@ -251,7 +277,7 @@ $(ECO4_RESULTS)/fecd_slice.lef: $(ECO4_RESULTS)/6_final.gds
 # than 25 ps after the mean (u_control.loaded[5] on leaf 21) from higher up
 # the tree, as the third round did.
 ECO5_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco5
-orfs_eco5      = $(call orfs,fecd_slice) FLOW_VARIANT=eco5
+orfs_eco5      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco5
 .PHONY: fecd_slice-eco5 fecd_slice-eco5-views
 fecd_slice-eco5: $(ECO5_RESULTS)/6_final.gds
 
@@ -281,7 +307,7 @@ $(ECO5_RESULTS)/fecd_slice.lef: $(ECO5_RESULTS)/6_final.gds
 # The fifth round's own extraction read -10.0 ps on paths from
 # u_control.step_word into the banks.
 ECO6_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco6
-orfs_eco6      = $(call orfs,fecd_slice) FLOW_VARIANT=eco6
+orfs_eco6      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco6
 .PHONY: fecd_slice-eco6 fecd_slice-eco6-views
 fecd_slice-eco6: $(ECO6_RESULTS)/6_final.gds
 
@@ -317,7 +343,7 @@ $(ECO6_RESULTS)/fecd_slice.lef: $(ECO6_RESULTS)/6_final.gds
 # (no port register is 60 ps off the mean), and routes again only the
 # changed nets.
 ECO7_RESULTS   = $(BUILD)/fecd_slice/results/asap7/fecd_slice/eco7
-orfs_eco7      = $(call orfs,fecd_slice) FLOW_VARIANT=eco7
+orfs_eco7      = $(call orfs,fecd_slice,_eco) FLOW_VARIANT=eco7
 .PHONY: fecd_slice-eco7 fecd_slice-eco7-views
 fecd_slice-eco7: $(ECO7_RESULTS)/6_final.gds
 
@@ -411,17 +437,17 @@ define top_eco_rules
 $(1)-eco: $(call eco_results,$(1))/6_final.gds
 
 $(1)-eco-route:
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_route.tcl \
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_route ECO_REROUTE_ALL=1
 
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_reroute.tcl \
   $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib) constraints/fecd_func.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco_vars)
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco do-6_report do-gds
 
 $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 	test -f $$@
@@ -434,13 +460,13 @@ $(1)-eco2: $(call eco2_results,$(1))/6_final.gds
 
 $(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
   flow/scripts/eco_estimate.tcl
-	$$(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
 	  $$(if $$(ECO2_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO2_FREE_PINS_$(1))')
 
 $(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
 	cp $(call eco2_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 	test -f $$@
@@ -453,14 +479,14 @@ $(1)-eco3: $(call eco3_results,$(1))/6_final.gds
 $(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
   flow/scripts/eco_estimate.tcl \
   $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib)
-	$$(call orfs,$(1)) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
 	  $$(if $$(ECO3_UNDO_$(1)),ECO_BRANCH_UNDO='$$(ECO3_UNDO_$(1))') $$(ECO3_VARS_$(1)) \
 	  $$(if $$(ECO3_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO3_FREE_PINS_$(1))')
 
 $(call eco3_results,$(1))/6_final.gds: $(call eco3_results,$(1))/6_1_fill.odb
 	cp $(call eco3_results,$(1))/6_1_fill.sdc $(call eco3_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco3 do-6_report do-gds
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco3 do-6_report do-gds
 
 $(call eco3_results,$(1))/6_final.odb: | $(call eco3_results,$(1))/6_final.gds
 	test -f $$@
@@ -477,13 +503,13 @@ define top_vt_rules
 $(1)-eco2vt: $(call eco2vt_results,$(1))/6_final.gds
 
 $(call eco2vt_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/vt_eco.tcl
-	$$(call orfs,$(1)) FLOW_VARIANT=eco2vt run RUN_SCRIPT=$$(CURDIR)/flow/scripts/vt_eco.tcl \
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2vt run RUN_SCRIPT=$$(CURDIR)/flow/scripts/vt_eco.tcl \
 	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_vt_eco \
 	  VT_TARGET_PS=8 VT_PATHS=50 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(call eco2vt_results,$(1))/6_final.gds: $(call eco2vt_results,$(1))/6_1_fill.odb
 	cp $(call eco2vt_results,$(1))/6_1_fill.sdc $(call eco2vt_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco2vt do-6_report do-gds
+	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2vt do-6_report do-gds
 
 $(call eco2vt_results,$(1))/6_final.odb: | $(call eco2vt_results,$(1))/6_final.gds
 	test -f $$@
@@ -665,28 +691,38 @@ bench:
 # ------------------------------------------------------------------------------
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on each. The builds run one after another, since the
-# tops take the slice's views. The three sign-off runs and one chain of the
-# own scripts then run side by side, each with its log in build/signoff. A
-# failing step does not stop the rest, and make signoff fails if any step
-# failed or any level is short of SIGNOFF PASS.
-SIGNOFF_BUILDS = fecd_slice-views fecd-views fecd_revb-views
+# project's own scripts on each. The slice is built first, since the tops
+# take its views; then the two tops side by side (about 18 GB each in
+# detailed routing), then the sign-off runs two at a time (the slice's with
+# the base top's, Rev B's with the chain of own scripts), then the hand-off
+# views. Each step has its log in build/signoff/steps. A failing step does
+# not stop the rest, but the tops wait for a slice that built, and make
+# signoff fails if any step failed or any level is short of SIGNOFF PASS.
+# The chain takes longer than a working session on one machine of 15 cores:
+# an interrupted make signoff, run again in the same build folder, goes on
+# from the last finished stage, from a fresh checkout too (restamp above).
+# CORES_fecd_slice sets the slice's threads apart from the tops'.
 SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
                  scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb pin-swaps-fecd_slice \
                  flat-timing-fecd flat-timing-fecd_revb xsim
 SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
 signoff_step   = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
-                   && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }; }
+                   && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(SIGNOFF_LOGS)/failed; false; }; }
 
 .PHONY: signoff signoff-fecd_slice signoff-fecd signoff-fecd_revb
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(foreach step,$(SIGNOFF_BUILDS),$(call signoff_step,$(step));) true
-	@$(foreach level,$(LEVELS),$(call signoff_step,signoff-$(level)) &) \
-	  { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) } & \
-	  wait
-	@$(call signoff_step,handoff)
+	@date -u '+signoff: started %F %T UTC'
+	@if $(call signoff_step,fecd_slice-views); then \
+	  $(call signoff_step,fecd-views) & $(call signoff_step,fecd_revb-views) & wait; \
+	else echo fecd-views >> $(SIGNOFF_LOGS)/failed; echo fecd_revb-views >> $(SIGNOFF_LOGS)/failed; \
+	  echo "signoff: tops not built, since the slice did not build"; fi
+	@date -u '+signoff: builds ended %F %T UTC'
+	@$(call signoff_step,signoff-fecd_slice) & $(call signoff_step,signoff-fecd) & wait
+	@$(call signoff_step,signoff-fecd_revb) & { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) true; } & wait
+	@$(call signoff_step,handoff) || true
+	@date -u '+signoff: ended %F %T UTC'
 	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: `sort $(SIGNOFF_LOGS)/failed | tr '\n' ' '`"; exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -694,6 +730,11 @@ signoff-fecd_slice signoff-fecd signoff-fecd_revb: signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* 2>&1 | tee build/signoff/$*.log
 	tail -n 1 build/signoff/$*.log | grep -q '^SIGNOFF PASS'
+
+# The dates that restamp gives back (scripts/restamp_selftest.sh)
+.PHONY: restamp-selftest
+restamp-selftest:
+	bash scripts/restamp_selftest.sh
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation

@@ -630,10 +630,15 @@ if {[info exists ::eco_idle_taken]} {
 # (ECO_SKIP_REPAIR_DESIGN = 1).
 set split_drivers [expr {[info exists ::env(ECO_SPLIT_DRIVERS)] ? $::env(ECO_SPLIT_DRIVERS) : {}}]
 set split_reach [expr {[info exists ::env(ECO_SPLIT_UM)] ? $::env(ECO_SPLIT_UM) : 30.0}]
+# A named driver that a rebuilt layout lacks, or whose loads all lie within
+# reach there, is reported and left as it is, so that a chain built again
+# from a clean checkout goes on to sign-off, which judges the result.
+set split_done 0
 foreach name $split_drivers {
   set driver [$block findInst $name]
   if {$driver eq "NULL"} {
-    error "eco: split driver $name not found"
+    puts "eco: WARNING split driver $name not found, no split made"
+    continue
   }
   set output [$driver getFirstOutput]
   set net [$output getNet]
@@ -654,8 +659,10 @@ foreach name $split_drivers {
     }
   }
   if {[llength $far] == 0} {
-    error "eco: $name has no load beyond $split_reach um"
+    puts "eco: WARNING split driver $name has no load beyond $split_reach um, no split made"
+    continue
   }
+  incr split_done
   set units [$block getDbUnitsPerMicron]
   set index 1
   while {[$block findInst eco_split_$index] ne "NULL" || [$block findNet eco_split_${index}_net] ne "NULL"} {
@@ -676,7 +683,7 @@ foreach name $split_drivers {
     $name [$master getName] [expr {[llength [$net getITerms]] - 2 + [llength $far]}] [llength $far] $split_reach \
     $index [expr {$bx / double($units)}] [expr {$by / double($units)}]]
 }
-if {[llength $split_drivers] > 0} {
+if {$split_done > 0} {
   eco_restore_parasitics
   eco_timing "net splits"
 }
