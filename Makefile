@@ -34,14 +34,43 @@ CORES_fecd_slice_route ?= 10
 CORES_fecd_slice_eco   ?= 8
 CORES_fecd             ?= 6
 CORES_fecd_revb        ?= 6
-CORES_fecd_eco         ?= 7
-CORES_fecd_revb_eco    ?= 7
+CORES_fecd_eco         ?= 6
+CORES_fecd_eco2        ?= 6
+CORES_fecd_eco3        ?= 7
+CORES_fecd_revb_eco    ?= 6
+CORES_fecd_revb_eco2   ?= 7
+CORES_fecd_revb_eco3   ?= 6
+# The slice views that each top step reads (SLICE_VIEWS_<top><step>, a slice
+# variant): the views of the slice round that stood when the signed-off
+# layouts were made, since a top's repair depends on them. Its base flow
+# (runs 20 and 21) and first round (runs 23 and 24) read the base slice's
+# views, the base top's second round (run 26) the slice's second round's,
+# its third round (run 32) and Rev B's second round (run 36) the sixth
+# step's, and Rev B's third round (run 37) the seventh round's. Every other
+# top step, the reports and GDS of each round among them, reads the final
+# slice: each round's GDS is merged with the final slice's GDS, and sign-off
+# and flat timing read the final slice at both tops.
+SLICE_VIEWS_fecd_flow       ?= base
+SLICE_VIEWS_fecd_route      ?= base
+SLICE_VIEWS_fecd_eco        ?= base
+SLICE_VIEWS_fecd_eco2       ?= eco2
+SLICE_VIEWS_fecd_eco3       ?= eco6
+SLICE_VIEWS_fecd_revb_flow  ?= base
+SLICE_VIEWS_fecd_revb_route ?= base
+SLICE_VIEWS_fecd_revb_eco   ?= base
+SLICE_VIEWS_fecd_revb_eco2  ?= eco6
+SLICE_VIEWS_fecd_revb_eco3  ?= eco7
+slice_dir      = $(BUILD)/fecd_slice/results/asap7/fecd_slice/$(1)
+# The file that stands for a slice variant's views: the final layout's fast
+# view, or a round's LEF (flow/scripts/abstract.tcl writes the LEF last but
+# keeps its date when its content stays, so a fresh one is the set's mark)
+slice_views    = $(if $(filter $(1),$(call variant,fecd_slice)),$(call slice_dir,$(1))/fecd_slice_fast.lib,$(call slice_dir,$(1))/fecd_slice.lef)
 orfs           = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
                    WORK_HOME=$(BUILD)/$(1) \
                    NUM_CORES=$(or $(CORES_$(1)$(2)),$(CORES_$(1)),$(NUM_CORES)) \
                    DONT_USE_CELLS='$(DONT_USE)' \
-                   SLICE_RESULTS=$(call final,fecd_slice) \
+                   SLICE_RESULTS=$(call slice_dir,$(or $(SLICE_VIEWS_$(1)$(2)),$(call variant,fecd_slice))) \
                    $(if $(FECD_RTL),FECD_RTL=$(FECD_RTL))
 results        = $(BUILD)/$(1)/results/asap7/$(1)/base
 # The signed-off layout: the ECO variant of the levels in ECO_LEVELS, else
@@ -78,26 +107,26 @@ all: place
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)-views
 $(1)-synth:
-	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
+	$$(call orfs,$(1),_flow) $(call results,$(1))/1_2_yosys.v
 
 $(1)-floorplan: $(2)
-	$$(call orfs,$(1)) floorplan
+	$$(call orfs,$(1),_flow) floorplan
 
 $(1)-place: $(2)
-	$$(call orfs,$(1)) place
+	$$(call orfs,$(1),_flow) place
 
 $(1)-cts: $(2)
-	$$(call orfs,$(1)) cts
+	$$(call orfs,$(1),_flow) cts
 
 $(1)-grt: $(2)
-	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),_flow) $(call results,$(1))/5_1_grt.odb
 
 $(1)-route: $(2)
-	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),_flow) $(call results,$(1))/5_1_grt.odb
 	$$(call orfs,$(1),_route) route
 
 $(1)-finish: $(2)
-	$$(call orfs,$(1)) $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),_flow) $(call results,$(1))/5_1_grt.odb
 	$$(call orfs,$(1),_route) finish
 
 $(1)-views: $(1)-finish
@@ -123,6 +152,17 @@ $(call final,$(1))/$(1)_slow.lib $(call final,$(1))/$(1)_typ.lib: $(call final,$
 endef
 $(eval $(call level_rules,fecd_slice,))
 $(foreach top,$(TOPS),$(eval $(call level_rules,$(top),fecd_slice-views)))
+
+# The slice's views also come from the rounds that the tops' steps read
+# (SLICE_VIEWS_*), built with the final views so that the two tops, which
+# are built side by side, find them made
+SLICE_ROUND_VIEWS = $(sort $(foreach top,$(TOPS),$(foreach step,_flow _route _eco _eco2 _eco3,$(SLICE_VIEWS_$(top)$(step)))))
+fecd_slice-views: $(foreach round,$(filter-out $(call variant,fecd_slice),$(SLICE_ROUND_VIEWS)),$(call slice_views,$(round)))
+
+# Views of the slice's base layout, which the tops' base flow and first round read
+$(call slice_dir,base)/fecd_slice.lef: $(call results,fecd_slice)/6_final.odb flow/scripts/abstract.tcl
+	$(foreach corner,slow typ fast,$(call orfs,fecd_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  CORNERS=$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 
 # ------------------------------------------------------------------------------
 # Slice ECO
@@ -425,6 +465,9 @@ ECO3_FREE_PINS_fecd_revb = $(ECO2_FREE_PINS_fecd_revb)
 # (1.15, about 1.3 times the wire delay; the base top's second round read
 # 1.14 times its estimate on the nets it changed, eco_estimate.tcl).
 ECO_TOP_ESTIMATE_SCALE ?= 1.15
+# The base top's second round (run 26) ran before the scale came in and
+# estimates its changed nets with the platform's wire RC
+ECO2_UNSCALED ?= fecd
 top_eco2_vars  = ECO_ESTIMATE_SCALE=$(ECO_TOP_ESTIMATE_SCALE) ECO_OUTLIER_PS=35 ECO_OUTLIER_LATE_PS=45 ECO_OUTLIER_REACH_UM=25 $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPAN_UM=$(ECO_CLOCK_SPAN_UM) \
@@ -441,13 +484,13 @@ $(1)-eco-route:
 	  RUN_LOG_NAME_STEM=5_eco_route ECO_REROUTE_ALL=1
 
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_reroute.tcl \
-  $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib) constraints/fecd_func.sdc
+  $(call slice_views,$(SLICE_VIEWS_$(1)_eco)) constraints/fecd_func.sdc
 	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco_vars)
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
-	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco do-6_report do-gds
+	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 	test -f $$@
@@ -459,14 +502,15 @@ $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 $(1)-eco2: $(call eco2_results,$(1))/6_final.gds
 
 $(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
-  flow/scripts/eco_estimate.tcl
-	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
-	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
+  flow/scripts/eco_estimate.tcl $(call slice_views,$(SLICE_VIEWS_$(1)_eco2))
+	$$(call orfs,$(1),_eco2) FLOW_VARIANT=eco2 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+	  ECO_SOURCE=$(call eco_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco \
+	  $$(if $$(filter $(1),$$(ECO2_UNSCALED)),$$(filter-out ECO_ESTIMATE_SCALE=%,$$(top_eco2_vars)),$$(top_eco2_vars)) \
 	  $$(if $$(ECO2_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO2_FREE_PINS_$(1))')
 
 $(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
 	cp $(call eco2_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_final.sdc
-	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco2 do-6_report do-gds
+	$$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 	test -f $$@
@@ -477,16 +521,15 @@ $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 $(1)-eco3: $(call eco3_results,$(1))/6_final.gds
 
 $(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_incremental.tcl \
-  flow/scripts/eco_estimate.tcl \
-  $(addprefix $(call final,fecd_slice)/fecd_slice_,slow.lib fast.lib)
-	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
+  flow/scripts/eco_estimate.tcl $(call slice_views,$(SLICE_VIEWS_$(1)_eco3))
+	$$(call orfs,$(1),_eco3) FLOW_VARIANT=eco3 run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_eco.tcl \
 	  ECO_SOURCE=$(call eco2_results,$(1))/6_final RUN_LOG_NAME_STEM=5_eco $$(top_eco2_vars) \
 	  $$(if $$(ECO3_UNDO_$(1)),ECO_BRANCH_UNDO='$$(ECO3_UNDO_$(1))') $$(ECO3_VARS_$(1)) \
 	  $$(if $$(ECO3_FREE_PINS_$(1)),ECO_FREE_PINS='$$(ECO3_FREE_PINS_$(1))')
 
 $(call eco3_results,$(1))/6_final.gds: $(call eco3_results,$(1))/6_1_fill.odb
 	cp $(call eco3_results,$(1))/6_1_fill.sdc $(call eco3_results,$(1))/6_final.sdc
-	$$(call orfs,$(1),_eco) FLOW_VARIANT=eco3 do-6_report do-gds
+	$$(call orfs,$(1)) FLOW_VARIANT=eco3 do-6_report do-gds
 
 $(call eco3_results,$(1))/6_final.odb: | $(call eco3_results,$(1))/6_final.gds
 	test -f $$@
