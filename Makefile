@@ -179,13 +179,15 @@ fecd_slice-eco: $(ECO_RESULTS)/6_final.gds
 
 # The slice's tree step already sets each SRAM's arrival (sram_clock.tcl), so
 # the ECO's own SRAM clock step is left out. Setup is repaired with a margin
-# for the new routes, and every wire is routed again from fresh guides.
+# for the new routes, and every wire is routed again from fresh guides. Its
+# clock repeaters are made by insert_buffer, as in run 22, whose names the
+# later rounds' edits and routing order follow.
 ECO_SLICE_SETUP_MARGIN ?= 20
 ECO_SLICE_HOLD_MARGIN  ?= 15
 $(ECO_RESULTS)/6_1_fill.odb: $(call results,fecd_slice)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_reroute.tcl
 	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
 	  ECO_SOURCE=$(call results,fecd_slice)/6_final RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=1 ECO_PORT_SKEW_PS=40 \
+	  ECO_SRAM_CLOCK=0 ECO_REROUTE_ALL=1 ECO_PORT_SKEW_PS=40 ECO_REPEATER_RESIZER=1 \
 	  SETUP_SLACK_MARGIN=$(ECO_SLICE_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_SLICE_HOLD_MARGIN)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

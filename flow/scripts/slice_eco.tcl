@@ -470,8 +470,20 @@ dict for {input_name leaves} $late_groups {
   }
   set best_spread [eco_spread $group_ports $leaf_target]
   set units [$block getDbUnitsPerMicron]
-  set repeater [eco_buffer [lmap pin $inputs { sta::sta_to_db_pin $pin }] eco_clock_repeater \
-    [expr {[eco_mean $xs] / $units}] [expr {[eco_mean $ys] / $units}]]
+  if {[info exists ::env(ECO_REPEATER_RESIZER)] && $::env(ECO_REPEATER_RESIZER)} {
+    # The first round (run 22) made its repeaters with insert_buffer, which
+    # names them from the resizer's count and serves while the extraction
+    # has been read only once; a round that must give run 22's layout
+    # again makes them so
+    set repeater [insert_buffer -load_pins $inputs -buffer_cell $clock_buffer \
+      -location [list [expr {[eco_mean $xs] / $units}] [expr {[eco_mean $ys] / $units}]] \
+      -buffer_name eco_clock_repeater -net_name eco_clock_repeater]
+    set repeater [sta::sta_to_db_inst $repeater]
+    [[$repeater getFirstOutput] getNet] setSigType CLOCK
+  } else {
+    set repeater [eco_buffer [lmap pin $inputs { sta::sta_to_db_pin $pin }] eco_clock_repeater \
+      [expr {[eco_mean $xs] / $units}] [expr {[eco_mean $ys] / $units}]]
+  }
   set repeater_input [$repeater findITerm A]
 
   # Wire and three nets above it
