@@ -784,3 +784,34 @@ um2 of SRAMs in a core of 138.7 x 277.6 um, which is 47.5%. With the bands
 and channels of section 7, the base top's die is 640.7 x 396.9 um
 (0.254 mm2) and Rev B's 640.7 x 384.9 um (0.247 mm2), as built in runs 20
 and 21.
+
+9.4 Build from a clean checkout
+-------------------------------
+
+``make signoff`` builds every level from a clean checkout and runs the
+sign-off command and the own checks on each. The slice is built first: its
+base flow to GDS, then its seven steps on the routed database (six ECO
+rounds and the threshold-voltage step), with the views of its base
+layout, of its second round, of its sixth step and of its final layout.
+The two tops follow side by side: each base flow, then three ECO rounds.
+Each top step reads the slice views of the slice round that stood when the
+signed-off layouts were made, since a top's repair depends on them: the
+base flows and first rounds read the base slice's, the base top's second
+round the second round's, its third round and Rev B's second the sixth
+step's, and Rev B's third round the final slice's. Every round's reports
+and GDS, the sign-off runs and flat timing read the final slice. The
+sign-off runs then go two at a time beside the own checks, and the
+hand-off views come last.
+
+Detailed routing gives the same layout again only at the same thread
+count, so the counts of the signed-off runs are fixed in the Makefile: 6
+threads for the slice's base flow up to global route and 10 for its
+detailed routing, 8 for its rounds, 6 for the tops' base flows, and 6, 6
+and 7 (base) and 6, 7 and 6 (Rev B) for the tops' three rounds.
+
+The chain takes longer than a working session on a machine of 15 cores
+and 47 GB. A stage is built again only when the content of one of its
+inputs changes: each make gives every tracked file back the date at which
+its content was first used with the build folder, from a list kept there,
+so an interrupted ``make signoff``, run again in the same build folder
+from a fresh checkout, goes on from the last finished stage.

@@ -63,6 +63,11 @@ utilization counts cells, taps and macros over the core.
    35    0b773ac     fecd_slice  ECO 7      +4.0      0           +3.2      -           0      9,009        47.7%
    36    0b773ac     fecd_revb   ECO 2      +22.1     0           -17.7     -           0      -            -
    37    c21ddba     fecd_revb   ECO 3      +18.5     0           +10.1     -           0      -            71.8% 
+   38    a71f097     fecd_slice  clean      = 19      = 19        = 19      = 19        0      = 19         = 19
+   38    a71f097     fecd_slice  ECO        = 22      = 22        = 22      -           0      -            -
+   38    a71f097     fecd_slice  ECO 2      = 25      = 25        = 25      -           0      -            -
+   38    a71f097     fecd        grt        = 20      -           -         -           -      -            -
+   38    a71f097     fecd_revb   grt        = 21      -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -144,6 +149,14 @@ S12 ran while the last commit was 0b773ac, with the sign-off
 configuration (the slice's run 35 files, pending rows taken out) that
 9a946f2 records; T18b and T18 ran likewise with the configuration that
 f3ff29f records, and T18a with that of c21ddba.
+
+Note 15: run 38 is ``make signoff`` from a clean checkout
+(runs/14-clean-build.rst), with the thread counts and slice views of the
+recorded runs. "= 19" means equal to run 19: the same netlist, SPEF and
+DEF (date lines left out) for the slice's base flow and, for its first
+round and second round, to runs 22 and 25; the tops' rows are their base flows up to global route,
+with the same instances at the same places as runs 20 and 21.
+The run was stopped at the start of the slice's third round.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -390,6 +403,10 @@ The testbench and mutant runs are recorded in the same way.
                                                           niced beside sign-off run T18
    CI17  83a0b11     .ci/run on a clean clone             9 passed, 0 failed, 1,456 s with 8 threads
                                                           on an otherwise idle machine
+   CI18  20b24ca     .ci/run on a clean clone             10 passed, 0 failed, 1,732 s with 4 threads,
+                                                          niced beside run 38
+   CI19  a71f097     .ci/run on a clean clone             10 passed, 0 failed, 1,790 s with 4 threads,
+                                                          niced beside run 38
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -18,9 +18,9 @@ stage in the north band. Fill is left out. The slice after its seventh
 round (run 35), Rev B after its third round (run 37), and the placed tops
 are in doc/pictures/.*
 
-**Status: every level reads SIGNOFF PASS (S12, T17, T18); a single
-clean `make signoff` from an empty build folder has not been run (see
-Open).** The figures below come from the sign-off runs S12 and T17
+**Status: every level reads SIGNOFF PASS (S12, T17, T18); `make
+signoff` from a clean checkout is under way and has not reached its end
+(run 38, see Open).** The figures below come from the sign-off runs S12 and T17
 (configuration of commit 9a946f2) and T18 (configuration of commit
 f3ff29f), and from earlier runs at the commits that runs/README.rst
 names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
@@ -34,6 +34,17 @@ long net on a buffer of their own (run 35). The layouts that sign-off
 reads are the slice's run 35, the base top's third round (run 32) and Rev
 B's third round (run 37), each top with the run 35 slice. RTL freeze is
 declared at commit b179396 (section 9.2 of the specification).
+
+`make signoff` now replays that history from a clean checkout (section
+9.4 of the specification, runs/14-clean-build.rst): each top step reads
+the slice views of the round it was made with, the thread counts of the
+recorded runs are pinned, and an interrupted run goes on from its last
+finished stage. In run 38, started in an empty build folder at commit
+a71f097, the slice's base flow and its first two rounds came out equal to
+runs 19, 22 and 25 (netlist, SPEF and DEF, date lines left out), and both
+tops' base flows up to global route equal to runs 20 and 21; every later slice and top
+round, run on the recorded round before it, placed the same instances as
+the recorded round.
 
 The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
 at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
@@ -137,22 +148,27 @@ Closed in this state of the repository:
   (utilization 71.8%, SLVT 4.2%, pins and macros at the base's
   coordinates), the scan shift simulation of all 20 chains and flat
   timing pass.
-- `make signoff` (builds in order, then the three sign-off runs and the own
-  checks side by side) and `make handoff`.
+- `make signoff` (the slice, then the two tops side by side, then the
+  sign-off runs two at a time beside the own checks, then the hand-off
+  views), which goes on from the last finished stage when run again in
+  the same build folder, and `make handoff`.
 
 Open (signoff/pending is empty: every sign-off item of the three levels
 passes in S12, T17 and T18):
-- One clean `make signoff`, a single invocation that builds every level
-  from a clean checkout to GDS and runs the three sign-off runs, has not
-  been run. The layouts come from stage targets and ECO rounds run one
-  after another over several sessions (runs 19 to 37), at
-  the thread counts in runs/README.rst, where `make signoff` would use 4
-  threads and so place and route differently; the tops' rounds also read
-  the slice views of their day (runs 30 and 31), which differ from the
-  final slice's by tenths of a picosecond. The chain from a clean checkout
-  (the base flow, seven slice rounds, three top rounds each) takes more
-  than a session of 8 hours on this machine, so it cannot be shown within
-  one.
+- `make signoff` from a clean checkout has not reached its end (run 38,
+  runs/14-clean-build.rst). The chain (the slice's base flow and seven
+  steps, each top's base flow and three rounds, the sign-off runs) takes
+  longer than a working session on this machine; it now goes on from the
+  last finished stage when run again in the same build folder, also from
+  a fresh checkout, and replays the recorded runs: the slice's base flow
+  came out equal to run 19 (netlist, SPEF and DEF), and every slice and
+  top round, run on the recorded round before it, placed the same
+  instances as the recorded round. Run 38 was stopped at the start of
+  the slice's third round, with the base flow and the first two rounds
+  (equal to runs 19, 22 and 25) and both tops' base flows up to global
+  route (equal to runs 20 and 21) finished; `make signoff` run again in
+  its build folder goes on from there. The sign-off runs of the clean
+  build have not run.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
@@ -191,11 +207,13 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make fecd_slice-place`), holds it to the floorplan and scan targets
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
-simulation of the placed slice and the floorplan check's self-test. A
-rehearsal on a clean clone of 83a0b11 passed its 9 steps in 24.3 minutes
-with 8 threads on an otherwise idle machine (CI17; 31.6 minutes with 4
-threads beside a whole sign-off run at 2850c8a, CI16), over the aim of
-20; the mutants with coverage and the slice's placement take most of it.
+simulation of the placed slice, the floorplan check's self-test and the
+self-test of the date restore (`make restamp-selftest`). A rehearsal on a
+clean clone of a71f097 passed its 10 steps in 29.8 minutes with 4
+threads beside run 38 (CI19); one of 83a0b11 passed its 9 steps in 24.3
+minutes with 8 threads on an otherwise idle machine (CI17), over the aim
+of 20; the mutants with coverage and the slice's placement take most of
+it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
@@ -210,9 +228,18 @@ top uses), `make TOP-merge` (a top's final layout merged again with the
 slice's GDS), `make pin-swaps-fecd_slice`, `make report-LEVEL
 REPORT_STAGE=...` (timing of a stage), `make signoff`, `make handoff`,
 `make pictures`, and `python3 model/gen_cases.py` to regenerate the
-cases. NUM_CORES sets the threads of a flow run (default 4). The rules go
-by file dates: after a fresh checkout every round looks out of date, so a
-single round is run with make's `-o` for the layouts before it.
+cases. Thread counts are pinned per level and step (CORES_fecd_slice 6
+up to global route, CORES_fecd_slice_route 10 for its detailed routing,
+CORES_fecd_slice_eco 8 for its rounds, 6 for the tops' flow and 7 for
+their rounds), since detailed routing gives the same layout again only at
+the same count; NUM_CORES (default 4) sets the rest and the sign-off
+jobs. A stage is built again when the content of one of its inputs
+changes, not its date: every make gives each tracked file back the date
+at which its content was first used with the build folder
+(scripts/restamp.py, with its list in build/ and a self-test in CI), so a
+fresh checkout beside a kept build folder finds the finished stages up to
+date, and an interrupted `make signoff` run again goes on from the last
+finished stage.
 
 ## Repository
 
