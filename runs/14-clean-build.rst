@@ -191,8 +191,10 @@ not have ended before the stop. Nothing of that round was written, so
 ``make signoff`` in the same build folder goes on with it. The base top's
 detailed routing was then started on its own, by the flow command that
 the Makefile gives for it (6 threads, base slice views, target
-5_route.odb), since it needs no slice round; whether it ended, and equals
-run 20's, is read when ``make signoff`` goes on. Left to run:
+5_route.odb), since it needs no slice round. It ended in 49 minutes
+(15.6 GB peak) with the router's via count equal to run 20's after every
+pass (368,527 first, 367,626 last); its final files are compared when
+``make signoff`` goes on. Left to run:
 the slice's third to seventh steps and views (about 4 hours at the pace
 above), both tops' detailed routing and three rounds each (about 5
 hours, side by side), the three sign-off runs (about 2 hours, two at a
