@@ -93,6 +93,11 @@ variant        = $(if $(filter $(1),$(ECO2VT_LEVELS)),eco2vt,$(if $(filter $(1),
 final          = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 stage_dir      = $(if $(filter 6_final,$(2)),$(call final,$(1)),$(call results,$(1)))
 
+# A recipe that fails takes its half-made target with it, so that the next
+# make does not read a fresh date as a finished stage. A stop that kills make
+# itself (the end of a session) still can leave one behind.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan place abstract early check $(LEVELS)
 all: place
 
