@@ -815,3 +815,12 @@ inputs changes: each make gives every tracked file back the date at which
 its content was first used with the build folder, from a list kept there,
 so an interrupted ``make signoff``, run again in the same build folder
 from a fresh checkout, goes on from the last finished stage.
+
+The tops' base flows and first rounds read only the base slice's views,
+so they can be built beside the slice's later rounds by their own
+targets, and ``make signoff`` then finds them made. The machine's memory
+allows one slice routing (about 29 GB) or two top routings (16 to 19 GB
+each) at a time, so steps run so side by side are held by a gate
+(scripts/drgate.py), which stops each process at the start of its
+detailed routing until those running leave it room. In run 38 the steps
+that waited so came out equal to their recorded runs.

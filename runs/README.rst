@@ -68,6 +68,16 @@ utilization counts cells, taps and macros over the core.
    38    a71f097     fecd_slice  ECO 2      = 25      = 25        = 25      -           0      -            -
    38    a71f097     fecd        grt        = 20      -           -         -           -      -            -
    38    a71f097     fecd_revb   grt        = 21      -           -         -           -      -            -
+   38    925abaa     fecd_slice  ECO 3      = 27      = 27        = 27      -           0      -            = 27
+   38    925abaa     fecd_slice  ECO 4      = 29      = 29        = 29      -           0      -            -
+   38    925abaa     fecd_slice  ECO 5      = 30      = 30        = 30      -           0      -            -
+   38    925abaa     fecd_slice  Vt swap    = 31      = 31        = 31      -           0      = 31         = 31
+   38    925abaa     fecd_slice  ECO 7      = 35      = 35        = 35      -           0      = 35         = 35
+   38    925abaa     fecd        routed     = 20      = 20        = 20      -           0      -            -
+   38    925abaa     fecd_revb   routed     = 21      = 21        = 21      -           0      -            -
+   38    925abaa     fecd        ECO        = 23      = 23        = 23      -           0      -            -
+   38    925abaa     fecd_revb   ECO        = 24      = 24        = 24      -           0      -            -
+   38    925abaa     fecd_revb   ECO 2      = 36      = 36        = 36      -           0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -156,7 +166,15 @@ recorded runs. "= 19" means equal to run 19: the same netlist, SPEF and
 DEF (date lines left out) for the slice's base flow and, for its first
 round and second round, to runs 22 and 25; the tops' rows are their base flows up to global route,
 with the same instances at the same places as runs 20 and 21.
-The run was stopped at the start of the slice's third round.
+The run was stopped at the start of the slice's third round. Its second
+part (runs/15-clean-build-2.rst, clone at 925abaa, which changes only
+documentation after a71f097) built the slice's third to seventh steps,
+each equal to its recorded run, both tops' base flows to the end (equal
+to runs 20 and 21) and their first rounds (netlist, SPEF and DEF equal to
+runs 23 and 24; the SDC names another reference register) and Rev B's
+second round (equal to run 36), and was stopped in the base top's second
+round and Rev B's third. Sign-off run S13 on its slice reads SIGNOFF
+PASS.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -406,6 +424,11 @@ The testbench and mutant runs are recorded in the same way.
    CI18  20b24ca     .ci/run on a clean clone             10 passed, 0 failed, 1,732 s with 4 threads,
                                                           niced beside run 38
    CI19  a71f097     .ci/run on a clean clone             10 passed, 0 failed, 1,790 s with 4 threads,
+                                                          niced beside run 38
+   S13   925abaa     signoff fecd_slice, whole run, -j 4  SIGNOFF PASS, 28 checks with drc, lvs and
+                     (make signoff-fecd_slice's           mutants: setup +4.0 ps, hold +3.2 ps at
+                     command), on run 38's slice          FF, as S12; 2,262 s beside the tops' rounds
+   CI20  1e2cf4e     .ci/run on a clean clone             10 passed, 0 failed, 1,659 s with 4 threads,
                                                           niced beside run 38
    ====  ==========  ===================================  ==============================================
 

@@ -20,7 +20,9 @@ are in doc/pictures/.*
 
 **Status: every level reads SIGNOFF PASS (S12, T17, T18); `make
 signoff` from a clean checkout is under way and has not reached its end
-(run 38, see Open).** The figures below come from the sign-off runs S12 and T17
+(run 38, see Open): it has rebuilt the slice exactly, and the slice so
+built reads SIGNOFF PASS (S13); three of the tops' six rounds and the
+tops' sign-off runs are left.** The figures below come from the sign-off runs S12 and T17
 (configuration of commit 9a946f2) and T18 (configuration of commit
 f3ff29f), and from earlier runs at the commits that runs/README.rst
 names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
@@ -40,11 +42,16 @@ declared at commit b179396 (section 9.2 of the specification).
 the slice views of the round it was made with, the thread counts of the
 recorded runs are pinned, and an interrupted run goes on from its last
 finished stage. In run 38, started in an empty build folder at commit
-a71f097, the slice's base flow and its first two rounds came out equal to
-runs 19, 22 and 25 (netlist, SPEF and DEF, date lines left out), and both
-tops' base flows up to global route equal to runs 20 and 21; every later slice and top
-round, run on the recorded round before it, placed the same instances as
-the recorded round.
+a71f097 and run on at 925abaa (documentation only after a71f097), the
+slice's base flow and all seven of its steps came out equal to runs 19,
+22, 25, 27, 29, 30, 31 and 35 (netlist, SPEF and DEF, date lines left
+out, and the views), both tops' base flows equal to runs 20 and 21, and
+their first rounds equal to runs 23 and 24 (netlist, SPEF and DEF; the
+SDC names another reference register for the input delays,
+runs/15-clean-build-2.rst), and Rev B's second round equal to run 36.
+The base top's second and third rounds and Rev B's third, each run on
+the recorded round before it, placed the same instances as the recorded
+round.
 
 The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
 at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
@@ -163,12 +170,21 @@ passes in S12, T17 and T18):
   a fresh checkout, and replays the recorded runs: the slice's base flow
   came out equal to run 19 (netlist, SPEF and DEF), and every slice and
   top round, run on the recorded round before it, placed the same
-  instances as the recorded round. Run 38 was stopped at the start of
-  the slice's third round, with the base flow and the first two rounds
-  (equal to runs 19, 22 and 25) and both tops' base flows up to global
-  route (equal to runs 20 and 21) finished; `make signoff` run again in
-  its build folder goes on from there. The sign-off runs of the clean
-  build have not run.
+  instances as the recorded round. Run 38 has built the slice to its
+  final layout (every step equal to its recorded run; its sign-off run
+  S13 reads SIGNOFF PASS), both tops' base flows and first rounds (equal
+  to runs 20, 21, 23 and 24 but for the first rounds' SDC files, which
+  no later step reads) and Rev B's second round (equal to run 36), and
+  was stopped in the base top's second round and Rev B's third. Left:
+  those rounds and the base top's third (about 3 hours side by side),
+  the tops' views, the sign-off runs of `make signoff` (two at a time,
+  about 2 hours) and the own checks; `make signoff` run again in its
+  build folder goes on from there (runs/15-clean-build-2.rst).
+- A session that ends in the middle of a flow step can leave a
+  half-written file with a fresh date, which make would take as
+  finished; the Makefile now deletes the target of a recipe that fails
+  (.DELETE_ON_ERROR), but not one whose make is killed. The stops so far
+  came in detailed routing, which writes nothing until it ends.
 - Weakness found by reading the register side: a command written in the
   first one or two wb_clk_i cycles of a reset reaches a core in reset and
   is lost, which the Interface Specification does not allow for
@@ -209,8 +225,8 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice, the floorplan check's self-test and the
 self-test of the date restore (`make restamp-selftest`). A rehearsal on a
-clean clone of a71f097 passed its 10 steps in 29.8 minutes with 4
-threads beside run 38 (CI19); one of 83a0b11 passed its 9 steps in 24.3
+clean clone of 1e2cf4e passed its 10 steps in 27.7 minutes with 4
+threads beside run 38 (CI20); one of 83a0b11 passed its 9 steps in 24.3
 minutes with 8 threads on an otherwise idle machine (CI17), over the aim
 of 20; the mutants with coverage and the slice's placement take most of
 it.
@@ -239,7 +255,10 @@ at which its content was first used with the build folder
 (scripts/restamp.py, with its list in build/ and a self-test in CI), so a
 fresh checkout beside a kept build folder finds the finished stages up to
 date, and an interrupted `make signoff` run again goes on from the last
-finished stage.
+finished stage. Flow steps started by hand beside one another can share the
+machine's 47 GB through `python3 scripts/drgate.py`, which holds each
+detailed routing stopped at its start until those running leave room for
+it (slice 30 GB, top 19 GB, 40 GB in all); `make signoff` does not use it.
 
 ## Repository
 
@@ -255,5 +274,5 @@ finished stage.
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | designs/ | design files read by `signoff` |
-| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, pin swap check, layout picture |
+| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, pin swap check, layout picture, date restore, detailed-routing memory gate |
 | runs/ | run table and run records |
