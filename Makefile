@@ -46,10 +46,10 @@ CORES_fecd_revb_eco3   ?= 6
 # (runs 20 and 21) and first round (runs 23 and 24) read the base slice's
 # views, the base top's second round (run 26) the slice's second round's,
 # its third round (run 32) and Rev B's second round (run 36) the sixth
-# step's, and Rev B's third round (run 37) the seventh round's. Every other
-# top step, the reports and GDS of each round among them, reads the final
-# slice: each round's GDS is merged with the final slice's GDS, and sign-off
-# and flat timing read the final slice at both tops.
+# step's, and Rev B's third round (run 37) the seventh round's. A round's
+# final report and GDS read the round's own slice views (orfs_report below),
+# but the top's last round, whose GDS is merged with the final slice's GDS;
+# the views, sign-off and flat timing read the final slice at both tops.
 SLICE_VIEWS_fecd_flow       ?= base
 SLICE_VIEWS_fecd_route      ?= base
 SLICE_VIEWS_fecd_eco        ?= base
@@ -437,6 +437,13 @@ ECO_HOLD_MARGIN      ?= 20
 ECO_SLEW_MARGIN      ?= 15
 ECO_CELL_PAD         ?= 1
 eco_results    = $(BUILD)/$(1)/results/asap7/$(1)/eco
+# The final report and GDS of a round read the slice views that the round
+# itself read, so that a top's rounds can go on beside the slice's later
+# rounds; the top's last round (its signed-off layout) reads the final slice.
+# The report and GDS write no cell or wire of the top, so the round's
+# 6_final netlist, SPEF and DEF do not depend on the slice views they read.
+$(foreach top,$(TOPS),$(foreach round,eco eco2 eco3,$(eval SLICE_VIEWS_$(top)_$(round)_report ?= $(SLICE_VIEWS_$(top)_$(round)))))
+orfs_report    = $(call orfs,$(1),$(if $(filter $(2),$(call variant,$(1))),,_$(2)_report))
 eco2_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco2
 eco3_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco3
 # Round 3 of the base top: the first round delayed the north band's branch
@@ -497,7 +504,7 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/scr
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$$(call orfs_report,$(1),eco) FLOW_VARIANT=eco do-6_report do-gds
 
 $(call eco_results,$(1))/6_final.odb: | $(call eco_results,$(1))/6_final.gds
 	test -f $$@
@@ -517,7 +524,7 @@ $(call eco2_results,$(1))/6_1_fill.odb: $(call eco_results,$(1))/6_final.odb flo
 
 $(call eco2_results,$(1))/6_final.gds: $(call eco2_results,$(1))/6_1_fill.odb
 	cp $(call eco2_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
+	$$(call orfs_report,$(1),eco2) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(call eco2_results,$(1))/6_final.odb: | $(call eco2_results,$(1))/6_final.gds
 	test -f $$@
@@ -536,7 +543,7 @@ $(call eco3_results,$(1))/6_1_fill.odb: $(call eco2_results,$(1))/6_final.odb fl
 
 $(call eco3_results,$(1))/6_final.gds: $(call eco3_results,$(1))/6_1_fill.odb
 	cp $(call eco3_results,$(1))/6_1_fill.sdc $(call eco3_results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco3 do-6_report do-gds
+	$$(call orfs_report,$(1),eco3) FLOW_VARIANT=eco3 do-6_report do-gds
 
 $(call eco3_results,$(1))/6_final.odb: | $(call eco3_results,$(1))/6_final.gds
 	test -f $$@
