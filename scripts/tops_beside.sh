@@ -1,0 +1,58 @@
+#!/bin/bash
+# ==============================================================================
+# scripts/tops_beside.sh TOP: a top's base flow and rounds beside make signoff
+# ==============================================================================
+#
+#   python3 scripts/drgate.py > drgate.log &      (the detailed-routing gate)
+#   make signoff NUM_CORES=7 > signoff.log &
+#   scripts/tops_beside.sh fecd > fecd.log & scripts/tops_beside.sh fecd_revb > fecd_revb.log &
+#
+# make signoff builds the slice's base flow and seven steps first and the tops
+# after them. A top step reads only the slice views that SLICE_VIEWS_* names,
+# so each is run here as soon as those views are made, with the Makefile's
+# own commands and thread counts: the base flow with the base slice views
+# (the flow's targets up to global route and finish, as the Makefile's
+# LEVEL-finish runs them), then each round's database and its
+# report and GDS by make. make signoff then finds them made. Run with the
+# gate, since a top's detailed routing cannot share the machine's memory
+# with the slice's. The commands of run 39 (runs/16-clean-build-3.rst).
+set -u
+top=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+slice=$root/build/flow/fecd_slice/results/asap7/fecd_slice
+results=$root/build/flow/$top/results/asap7/$top
+say() { date -u "+%T $top: $*"; }
+
+# A slice variant's views are made once its fast view is written and its
+# view sessions have ended
+views_ready() {
+  until [ -f "$slice/$1/fecd_slice_fast.lib" ] && \
+        ! pgrep -f "$([ "$1" = base ] || echo "FLOW_VARIANT=$1 ")run RUN_SCRIPT=$root/flow/scripts/abstract.tcl" >/dev/null; do
+    sleep 60
+  done
+  say "slice $1 views made"
+}
+step() {
+  say "make $1"
+  nice -n 10 make --no-print-directory "$results/$1" || { say "$1 FAILED"; exit 1; }
+  say "$1 done"
+}
+
+views_ready base
+# The flow commands as the Makefile's LEVEL-finish gives them
+orfs() { make --no-print-directory -s --eval "print-orfs: ; \$(info \$(call orfs,$top,$1))" print-orfs 2>/dev/null; }
+flow=$(orfs _flow); route=$(orfs _route)
+case "$flow $route" in *SLICE_RESULTS=$slice/base*SLICE_RESULTS=$slice/base*) ;; *) say "base flow does not read the base slice views"; exit 1;; esac
+eval nice -n 10 "$flow" "$results/base/5_1_grt.odb" || { say "global route FAILED"; exit 1; }
+eval nice -n 10 "$route" finish || { say "finish FAILED"; exit 1; }
+say "base flow done"
+step eco/6_1_fill.odb
+step eco/6_final.gds
+if [ "$top" = fecd ]; then
+  views_ready eco2; step eco2/6_1_fill.odb; step eco2/6_final.gds
+  views_ready eco6; step eco3/6_1_fill.odb
+else
+  views_ready eco6; step eco2/6_1_fill.odb; step eco2/6_final.gds
+  views_ready eco7; step eco3/6_1_fill.odb
+fi
