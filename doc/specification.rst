@@ -798,8 +798,10 @@ Each top step reads the slice views of the slice round that stood when the
 signed-off layouts were made, since a top's repair depends on them: the
 base flows and first rounds read the base slice's, the base top's second
 round the second round's, its third round and Rev B's second the sixth
-step's, and Rev B's third round the final slice's. Every round's reports
-and GDS, the sign-off runs and flat timing read the final slice. The
+step's, and Rev B's third round the final slice's. A round's final
+report and GDS read the slice views that the round read, but each top's
+last round, whose GDS is merged with the final slice's; the tops' views,
+the sign-off runs and flat timing read the final slice. The
 sign-off runs then go two at a time beside the own checks, and the
 hand-off views come last.
 
@@ -817,10 +819,11 @@ so an interrupted ``make signoff``, run again in the same build folder
 from a fresh checkout, goes on from the last finished stage.
 
 The tops' base flows and first rounds read only the base slice's views,
-so they can be built beside the slice's later rounds by their own
-targets, and ``make signoff`` then finds them made. The machine's memory
+and each later top round only the views of the slice round it names, so
+they can be built beside the slice's later rounds by their own targets
+as those views are made, and ``make signoff`` then finds them made. The machine's memory
 allows one slice routing (about 29 GB) or two top routings (16 to 19 GB
 each) at a time, so steps run so side by side are held by a gate
 (scripts/drgate.py), which stops each process at the start of its
-detailed routing until those running leave it room. In run 38 the steps
-that waited so came out equal to their recorded runs.
+detailed routing until those running leave it room. In runs 38 and 39
+the steps that waited so came out equal to their recorded runs.

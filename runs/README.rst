@@ -78,6 +78,16 @@ utilization counts cells, taps and macros over the core.
    38    925abaa     fecd        ECO        = 23      = 23        = 23      -           0      -            -
    38    925abaa     fecd_revb   ECO        = 24      = 24        = 24      -           0      -            -
    38    925abaa     fecd_revb   ECO 2      = 36      = 36        = 36      -           0      -            -
+   39    11af69c     fecd_slice  clean      = 19      = 19        = 19      = 19        0      = 19         = 19
+   39    11af69c     fecd_slice  ECO        = 22      = 22        = 22      -           0      -            -
+   39    11af69c     fecd        routed     = 20      = 20        = 20      -           0      -            -
+   39    11af69c     fecd_revb   routed     = 21      = 21        = 21      -           0      -            -
+   39    11af69c     fecd_slice  ECO 2      = 25      = 25        = 25      -           0      -            -
+   39    11af69c     fecd        ECO        = 23      = 23        = 23      -           0      -            -
+   39    11af69c     fecd_revb   ECO        = 24      = 24        = 24      -           0      -            -
+   39    11af69c     fecd_slice  ECO 3      = 27      = 27        = 27      -           0      -            -
+   39    11af69c     fecd        ECO 2      = 26      = 26        = 26      -           0      -            -
+   39    11af69c     fecd_slice  ECO 4      = 29      = 29        = 29      -           0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -175,6 +185,17 @@ runs 23 and 24; the SDC names another reference register) and Rev B's
 second round (equal to run 36), and was stopped in the base top's second
 round and Rev B's third. Sign-off run S13 on its slice reads SIGNOFF
 PASS.
+
+Note 16: run 39 is ``make signoff`` from an empty build folder again
+(runs/16-clean-build-3.rst), since run 38's build folder, and the kept
+folder of runs 19 to 37, went with the machine they were on. "= 19"
+means the same netlist, SPEF and DEF (date lines left out) as the values
+recorded for run 19 in runs/14-clean-build.rst and
+runs/15-clean-build-2.rst; for the base top's second round, "= 26" means
+the values that the third part of run 38 read off run 26's files and did
+not record before the machine was lost. A round's report and GDS read
+the slice views of the round itself (commit 11af69c). The run was stopped
+in the slice's fifth round, before its detailed routing.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -430,6 +451,8 @@ The testbench and mutant runs are recorded in the same way.
                      command), on run 38's slice          FF, as S12; 2,262 s beside the tops' rounds
    CI20  1e2cf4e     .ci/run on a clean clone             10 passed, 0 failed, 1,659 s with 4 threads,
                                                           niced beside run 38
+   CI21  11af69c     .ci/run on a clean clone             10 passed, 0 failed, 1,303 s in its steps, 4
+                                                          threads, niced beside run 39
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

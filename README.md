@@ -19,10 +19,13 @@ round (run 35), Rev B after its third round (run 37), and the placed tops
 are in doc/pictures/.*
 
 **Status: every level reads SIGNOFF PASS (S12, T17, T18); `make
-signoff` from a clean checkout is under way and has not reached its end
-(run 38, see Open): it has rebuilt the slice exactly, and the slice so
-built reads SIGNOFF PASS (S13); three of the tops' six rounds and the
-tops' sign-off runs are left.** The figures below come from the sign-off runs S12 and T17
+signoff` from a clean checkout has not reached its end (runs 38 and 39,
+see Open). Run 38 rebuilt the slice exactly, and the slice so built read
+SIGNOFF PASS (S13), but its build folder went with the machine it ran on;
+run 39 started again from an empty build folder and has rebuilt the
+slice's base flow and first four rounds, both tops' base flows and first
+rounds and the base top's second round, each equal to its recorded
+run.** The figures below come from the sign-off runs S12 and T17
 (configuration of commit 9a946f2) and T18 (configuration of commit
 f3ff29f), and from earlier runs at the commits that runs/README.rst
 names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
@@ -51,7 +54,12 @@ SDC names another reference register for the input delays,
 runs/15-clean-build-2.rst), and Rev B's second round equal to run 36.
 The base top's second and third rounds and Rev B's third, each run on
 the recorded round before it, placed the same instances as the recorded
-round.
+round. Run 38's build folder was lost with its machine; run 39, from an
+empty build folder at 11af69c (runs/16-clean-build-3.rst), rebuilt the
+slice's base flow and first four rounds, both tops' base flows and first
+rounds and the base top's second round equal to their recorded runs
+again, a round's report and GDS now reading the slice views of the round
+itself, so that the tops' rounds go on beside the slice's.
 
 The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
 at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
@@ -162,8 +170,8 @@ Closed in this state of the repository:
 
 Open (signoff/pending is empty: every sign-off item of the three levels
 passes in S12, T17 and T18):
-- `make signoff` from a clean checkout has not reached its end (run 38,
-  runs/14-clean-build.rst). The chain (the slice's base flow and seven
+- `make signoff` from a clean checkout has not reached its end (runs 38
+  and 39, runs/14-clean-build.rst to runs/16-clean-build-3.rst). The chain (the slice's base flow and seven
   steps, each top's base flow and three rounds, the sign-off runs) takes
   longer than a working session on this machine; it now goes on from the
   last finished stage when run again in the same build folder, also from
@@ -175,11 +183,22 @@ passes in S12, T17 and T18):
   S13 reads SIGNOFF PASS), both tops' base flows and first rounds (equal
   to runs 20, 21, 23 and 24 but for the first rounds' SDC files, which
   no later step reads) and Rev B's second round (equal to run 36), and
-  was stopped in the base top's second round and Rev B's third. Left:
-  those rounds and the base top's third (about 3 hours side by side),
-  the tops' views, the sign-off runs of `make signoff` (two at a time,
-  about 2 hours) and the own checks; `make signoff` run again in its
-  build folder goes on from there (runs/15-clean-build-2.rst).
+  went on to the base top's second round and Rev B's third, but its
+  build folder went with the machine before that part was recorded. Run
+  39 started again in an empty build folder and in 5 hours rebuilt the
+  slice's base flow and first four rounds, both tops' base flows and
+  first rounds and the base top's second round, each equal to its
+  recorded run; the tops' steps ran beside the slice's by their own
+  targets with the routing gate (the commands that
+  scripts/tops_beside.sh now puts together, which has not run as one
+  script yet). Left: the
+  slice's fifth to seventh steps (about 1.5 hours), the base top's third
+  round and Rev B's second and third, the tops' views, the sign-off runs
+  (about 2 hours, two at a time) and the own checks; `make signoff` run
+  again in its build folder goes on from there.
+- A build folder lives only as long as its machine: the loss of a
+  machine takes every finished stage with it (run 38), and a chain
+  longer than a session then starts again from an empty folder.
 - A session that ends in the middle of a flow step can leave a
   half-written file with a fresh date, which make would take as
   finished; the Makefile now deletes the target of a recipe that fails
@@ -225,8 +244,8 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice, the floorplan check's self-test and the
 self-test of the date restore (`make restamp-selftest`). A rehearsal on a
-clean clone of 1e2cf4e passed its 10 steps in 27.7 minutes with 4
-threads beside run 38 (CI20); one of 83a0b11 passed its 9 steps in 24.3
+clean clone of 11af69c passed its 10 steps in 22 minutes with 4 threads
+beside run 39 (CI21); one of 83a0b11 passed its 9 steps in 24.3
 minutes with 8 threads on an otherwise idle machine (CI17), over the aim
 of 20; the mutants with coverage and the slice's placement take most of
 it.
@@ -259,6 +278,10 @@ finished stage. Flow steps started by hand beside one another can share the
 machine's 47 GB through `python3 scripts/drgate.py`, which holds each
 detailed routing stopped at its start until those running leave room for
 it (slice 30 GB, top 19 GB, 40 GB in all); `make signoff` does not use it.
+`scripts/tops_beside.sh TOP`, started beside `make signoff` and the gate,
+runs each of a top's steps by the Makefile's own commands as soon as the
+slice views it reads are made, so that the tops' rounds go on beside the
+slice's; `make signoff` then finds them made.
 
 ## Repository
 
@@ -274,5 +297,5 @@ it (slice 30 GB, top 19 GB, 40 GB in all); `make signoff` does not use it.
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | designs/ | design files read by `signoff` |
-| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, pin swap check, layout picture, date restore, detailed-routing memory gate |
+| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, pin swap check, layout picture, date restore, detailed-routing memory gate, tops' steps beside the slice's |
 | runs/ | run table and run records |
