@@ -750,33 +750,26 @@ bench:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts on each. The slice is built first, since the tops
 # take its views; then the two tops side by side (about 18 GB each in
-# detailed routing). Each level's sign-off run and own scripts start as soon
-# as that level's views are built, beside the other levels' builds: the
-# slice's while the tops are still routing, each top's once its own views
-# are made. Rev B's floorplan check, which reads the base top's layout as
-# its reference, and the hand-off views come last. Each step has its log in
-# build/signoff/steps. A failing step does not stop the rest, but the tops
-# wait for a slice that built, a level's sign-off waits for its views, and
-# make signoff fails if any step failed or was not run, or any level is
-# short of SIGNOFF PASS. The chain takes longer than a working session on
-# one machine of 15 cores: an interrupted make signoff, run again in the
-# same build folder, goes on from the last finished stage, from a fresh
-# checkout too (restamp above). CORES_fecd_slice sets the slice's threads
-# apart from the tops'.
-SIGNOFF_OWN_fecd_slice = check-final-fecd_slice scan-sim-fecd_slice pin-swaps-fecd_slice xsim
-SIGNOFF_OWN_fecd       = check-final-fecd scan-sim-fecd flat-timing-fecd
-SIGNOFF_OWN_fecd_revb  = scan-sim-fecd_revb flat-timing-fecd_revb
-SIGNOFF_OWN_LAST       = check-final-fecd_revb
+# detailed routing), then the sign-off runs two at a time (the slice's with
+# the base top's, Rev B's with the chain of own scripts), then the hand-off
+# views. The sign-off runs wait for both tops to be built: started as soon
+# as each level's views were made, the base top's sign-off run (about 14 GB
+# at 7 jobs) beside the slice's sign-off run and Rev B's detailed routing
+# (17 GB) ran the
+# machine out of memory, and Rev B's routing was killed (run 39, second
+# part). Each step has its log in build/signoff/steps. A failing step does
+# not stop the rest, but the tops wait for a slice that built, and make
+# signoff fails if any step failed or any level is short of SIGNOFF PASS.
+# The chain takes longer than a working session on one machine of 15 cores:
+# an interrupted make signoff, run again in the same build folder, goes on
+# from the last finished stage, from a fresh checkout too (restamp above).
+# CORES_fecd_slice sets the slice's threads apart from the tops'.
+SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
+                 scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb pin-swaps-fecd_slice \
+                 flat-timing-fecd flat-timing-fecd_revb xsim
 SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
 signoff_step   = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
                    && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(SIGNOFF_LOGS)/failed; false; }; }
-# Steps one after another, each run whatever the one before gave
-signoff_steps  = $(foreach step,$(1),$(call signoff_step,$(step));) true
-# Steps left out because what they read was not built: counted as failed
-signoff_skip   = $(foreach step,$(1),echo $(step) >> $(SIGNOFF_LOGS)/failed;) echo "signoff: not run: $(strip $(1))"
-# A top: its views, then its sign-off run and own scripts
-signoff_top    = if $(call signoff_step,$(1)-views); then $(call signoff_steps,signoff-$(1) $(SIGNOFF_OWN_$(1))); \
-                 else $(call signoff_skip,signoff-$(1) $(SIGNOFF_OWN_$(1))); fi
 
 .PHONY: signoff signoff-fecd_slice signoff-fecd signoff-fecd_revb
 signoff:
@@ -784,13 +777,13 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@date -u '+signoff: started %F %T UTC'
 	@if $(call signoff_step,fecd_slice-views); then \
-	  { $(call signoff_steps,signoff-fecd_slice $(SIGNOFF_OWN_fecd_slice)); } & \
-	  { $(call signoff_top,fecd); } & { $(call signoff_top,fecd_revb); } & wait; \
-	else $(call signoff_skip,signoff-fecd_slice $(SIGNOFF_OWN_fecd_slice) \
-	  $(foreach top,$(TOPS),$(top)-views signoff-$(top) $(SIGNOFF_OWN_$(top)))); \
+	  $(call signoff_step,fecd-views) & $(call signoff_step,fecd_revb-views) & wait; \
+	else echo fecd-views >> $(SIGNOFF_LOGS)/failed; echo fecd_revb-views >> $(SIGNOFF_LOGS)/failed; \
 	  echo "signoff: tops not built, since the slice did not build"; fi
-	@date -u '+signoff: levels built and signed off %F %T UTC'
-	@$(call signoff_steps,$(SIGNOFF_OWN_LAST) handoff)
+	@date -u '+signoff: builds ended %F %T UTC'
+	@$(call signoff_step,signoff-fecd_slice) & $(call signoff_step,signoff-fecd) & wait
+	@$(call signoff_step,signoff-fecd_revb) & { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) true; } & wait
+	@$(call signoff_step,handoff) || true
 	@date -u '+signoff: ended %F %T UTC'
 	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: `sort $(SIGNOFF_LOGS)/failed | tr '\n' ' '`"; exit 1; fi
 	@echo "signoff: every step passed"

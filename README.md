@@ -163,10 +163,9 @@ Closed in this state of the repository:
   (utilization 71.8%, SLVT 4.2%, pins and macros at the base's
   coordinates), the scan shift simulation of all 20 chains and flat
   timing pass.
-- `make signoff` (the slice, then the two tops side by side; each
-  level's sign-off run and own checks as soon as its views are built,
-  beside the other levels' builds; then Rev B's floorplan check and the
-  hand-off views), which goes on from the last finished stage when run again in
+- `make signoff` (the slice, then the two tops side by side, then the
+  sign-off runs two at a time beside the own checks, then the hand-off
+  views), which goes on from the last finished stage when run again in
   the same build folder, and `make handoff`.
 
 Open (signoff/pending is empty: every sign-off item of the three levels
@@ -195,7 +194,7 @@ passes in S12, T17 and T18):
   script yet). Left: the
   slice's fifth to seventh steps (about 1.5 hours), the base top's third
   round and Rev B's second and third, the tops' views, the sign-off runs
-  (about 1 hour each, each as soon as its level is built) and the own checks; `make signoff` run
+  (about 2 hours, two at a time) and the own checks; `make signoff` run
   again in its build folder goes on from there.
 - A build folder lives only as long as its machine: the loss of a
   machine takes every finished stage with it (run 38), and a chain
