@@ -750,20 +750,22 @@ bench:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts on each. The slice is built first, since the tops
 # take its views; then the two tops side by side (about 18 GB each in
-# detailed routing), then the sign-off runs two at a time (the slice's with
-# the base top's, Rev B's with the chain of own scripts), then the hand-off
-# views. The sign-off runs wait for both tops to be built: started as soon
-# as each level's views were made, the base top's sign-off run (about 14 GB
-# at 7 jobs) beside the slice's sign-off run and Rev B's detailed routing
-# (17 GB) ran the
-# machine out of memory, and Rev B's routing was killed (run 39, second
-# part). Each step has its log in build/signoff/steps. A failing step does
-# not stop the rest, but the tops wait for a slice that built, and make
-# signoff fails if any step failed or any level is short of SIGNOFF PASS.
-# The chain takes longer than a working session on one machine of 15 cores:
-# an interrupted make signoff, run again in the same build folder, goes on
-# from the last finished stage, from a fresh checkout too (restamp above).
-# CORES_fecd_slice sets the slice's threads apart from the tops'.
+# detailed routing). Then the sign-off runs, one at a time: the slice's
+# first, since each top's check levels takes the slice's own run, which
+# must have passed on the same GDS before the top's run starts (started
+# beside it, the base top's run found the slice's folder emptied and failed
+# levels and record, run 39); then the base top's beside the chain of own
+# scripts; then Rev B's; then the hand-off views. Two sign-off runs
+# together reached 40 GB of the machine's 47, and a top's run beside
+# another top's detailed routing ran it out of memory (run 39), so none
+# starts before both tops are built. Each step has its log in
+# build/signoff/steps. A failing step does not stop the rest, but the tops
+# wait for a slice that built, and make signoff fails if any step failed or
+# any level is short of SIGNOFF PASS. The chain takes longer than a working
+# session on one machine of 15 cores: an interrupted make signoff, run
+# again in the same build folder, goes on from the last finished stage,
+# from a fresh checkout too (restamp above). CORES_fecd_slice sets the
+# slice's threads apart from the tops'.
 SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
                  scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb pin-swaps-fecd_slice \
                  flat-timing-fecd flat-timing-fecd_revb xsim
@@ -781,8 +783,9 @@ signoff:
 	else echo fecd-views >> $(SIGNOFF_LOGS)/failed; echo fecd_revb-views >> $(SIGNOFF_LOGS)/failed; \
 	  echo "signoff: tops not built, since the slice did not build"; fi
 	@date -u '+signoff: builds ended %F %T UTC'
-	@$(call signoff_step,signoff-fecd_slice) & $(call signoff_step,signoff-fecd) & wait
-	@$(call signoff_step,signoff-fecd_revb) & { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) true; } & wait
+	@$(call signoff_step,signoff-fecd_slice) || true
+	@$(call signoff_step,signoff-fecd) & { $(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));) true; } & wait
+	@$(call signoff_step,signoff-fecd_revb) || true
 	@$(call signoff_step,handoff) || true
 	@date -u '+signoff: ended %F %T UTC'
 	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: `sort $(SIGNOFF_LOGS)/failed | tr '\n' ' '`"; exit 1; fi
