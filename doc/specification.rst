@@ -801,9 +801,17 @@ round the second round's, its third round and Rev B's second the sixth
 step's, and Rev B's third round the final slice's. A round's final
 report and GDS read the slice views that the round read, but each top's
 last round, whose GDS is merged with the final slice's; the tops' views,
-the sign-off runs and flat timing read the final slice. The
-sign-off runs then go two at a time beside the own checks, and the
-hand-off views come last.
+the sign-off runs and flat timing read the final slice. The sign-off
+runs then go one at a time once every level is built: the slice's first,
+since each top's sign-off takes the slice's own passing run on the same
+GDS (its check ``levels``, which also adds the slices' power to the
+top's); then the base top's beside the own checks; then Rev B's. The
+hand-off views come last. A top's sign-off run takes about 14 GB, and two
+runs together reached 40 GB of the machine's 47, so none runs beside a
+detailed routing or another sign-off run. In run 39 the chain, run on
+in one build folder over two sessions, reached its end: its last
+``make signoff`` read SIGNOFF PASS at every level and passed every own
+check.
 
 Detailed routing gives the same layout again only at the same thread
 count, so the counts of the signed-off runs are fixed in the Makefile: 6

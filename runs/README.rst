@@ -88,6 +88,12 @@ utilization counts cells, taps and macros over the core.
    39    11af69c     fecd_slice  ECO 3      = 27      = 27        = 27      -           0      -            -
    39    11af69c     fecd        ECO 2      = 26      = 26        = 26      -           0      -            -
    39    11af69c     fecd_slice  ECO 4      = 29      = 29        = 29      -           0      -            -
+   39    8b032ed     fecd_slice  ECO 5      = 30      = 30        = 30      -           0      -            -
+   39    8b032ed     fecd_slice  Vt swap    = 31      = 31        = 31      -           0      = 31         = 31
+   39    8b032ed     fecd_revb   ECO 2      = 36      = 36        = 36      -           0      -            -
+   39    8b032ed     fecd        ECO 3      +22.1     0           +15.1     -           0      -            69.5%
+   39    8b032ed     fecd_slice  ECO 7      = 35      = 35        = 35      -           0      = 35         = 35
+   39    fdccdcf     fecd_revb   ECO 3      = 37      = 37        = 37      -           0      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -196,6 +202,16 @@ the values that the third part of run 38 read off run 26's files and did
 not record before the machine was lost. A round's report and GDS read
 the slice views of the round itself (commit 11af69c). The run was stopped
 in the slice's fifth round, before its detailed routing.
+
+Note 17: run 39's second part (runs/17-clean-build-4.rst) went on in the
+same build folder, the slice's steps by ``make fecd_slice-views`` (the
+first step of ``make signoff``), the base top's third round and Rev B's
+second beside them by their own targets, Rev B's third round by ``make
+fecd_revb-views``, from clones at 8b032ed and fdccdcf, whose build files
+are those of 11af69c. "= 37" means the values that the third part of run
+38 read off run 37's files and did not record. The base top's third round
+has no recorded values to compare; its timing is T19's, equal to T17's
+on run 32 to the last digit.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -453,6 +469,39 @@ The testbench and mutant runs are recorded in the same way.
                                                           niced beside run 38
    CI21  11af69c     .ci/run on a clean clone             10 passed, 0 failed, 1,303 s in its steps, 4
                                                           threads, niced beside run 39
+   CI22  54fe30d     .ci/run on a clean clone             10 passed, 0 failed, 1,396 s in its steps, 4
+                                                          threads, niced beside run 39
+   CI23  fdccdcf     .ci/run on a clean clone             10 passed, 0 failed, 1,320 s in its steps, 4
+                                                          threads, niced beside run 39
+   S14   fdccdcf     signoff fecd_slice, whole run, -j 7  SIGNOFF PASS, 28 checks with drc, lvs and
+                     in make signoff, on run 39's slice   mutants: setup +4.0 ps, hold +3.2 ps at
+                                                          FF, as S12; record 16 of 16; 968 s
+   T19   fdccdcf     signoff fecd, whole run, -j 7 in     SIGNOFF FAIL: 28 checks pass with drc
+                     make signoff beside S14, on run      (timing equal to T17: setup +22.1 ps, hold
+                     39's third round                     +15.1 ps at FF, port skew 45.8 ps); levels
+                                                          and record fail, since S14 had emptied the
+                                                          slice's folder when T19 started
+   O10   fdccdcf     make check-final, scan-sim (all      PASS; flat timing and the reset simulation
+                     levels) and pin-swaps-fecd_slice     were stopped unread
+                     in make signoff, run 39
+   CI24  6e3ed80     .ci/run on a clean clone             10 passed, 0 failed, 1,399 s in its steps, 4
+                                                          threads, niced beside run 39
+   S15   6e3ed80     signoff fecd_slice, whole run, -j 7  SIGNOFF PASS, 28 checks with drc, lvs and
+                     in make signoff, alone, on run 39's  mutants: setup +4.0 ps, hold +3.2 ps at
+                     slice                                FF; record 16 of 16; 954 s
+   T20   6e3ed80     signoff fecd, whole run, -j 7 in     SIGNOFF PASS, 30 checks with levels, drc,
+                     make signoff after S15, on run 39's  mutants and record (17 of 17): setup +22.1
+                     third round                          ps, hold +15.1 ps at FF, port skew 45.8 ps,
+                                                          as T17
+   O11   6e3ed80     make signoff's own checks beside     PASS: floorplan check of the three levels,
+                     T20: check-final, scan-sim (all      scan shift of all chains, 122 pin swaps,
+                     levels), pin-swaps, flat-timing      flat timing +4.3 ps setup and +8.2 ps hold
+                     (both tops), xsim, on run 39         at FF on both tops (as F7, F8), XSIM PASS
+   T21   6e3ed80     signoff fecd_revb, whole run, -j 7   SIGNOFF PASS, 30 checks with levels, drc,
+                     in make signoff after T20, on run    mutants and record (17 of 17): setup +18.5
+                     39's third round                     ps, hold +10.1 ps at FF, port skew 40.1 ps,
+                                                          as T18; make signoff then ends with every
+                                                          step passed
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

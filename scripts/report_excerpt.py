@@ -43,7 +43,7 @@ def main():
     dest = pathlib.Path(args.dest)
     lines = pathlib.Path(args.log).read_text().splitlines()
     verdicts = [line for line in lines
-                if re.match(r"^(signoff |PASS|FAIL|OPEN|N/A|NOT RUN|SIGNOFF|\s+(fail|note|pending):)", line)]
+                if re.match(r"^(signoff |PASS|FAIL|OPEN|N/A|NOT RUN|SIGNOFF|\s+(fail|note|pending)\b)", line)]
     if not any(line.startswith("SIGNOFF") for line in verdicts):
         sys.exit(f"report_excerpt: {args.log} has no SIGNOFF verdict")
     verdicts = [re.sub(r"\s*\[open: .*\]$", "", line) for line in verdicts]

@@ -15,7 +15,8 @@
 # LEVEL-finish runs them), then each round's database and its
 # report and GDS by make. make signoff then finds them made. Run with the
 # gate, since a top's detailed routing cannot share the machine's memory
-# with the slice's. The commands of run 39 (runs/16-clean-build-3.rst).
+# with the slice's. The commands of run 39 (runs/16-clean-build-3.rst and
+# runs/17-clean-build-4.rst).
 set -u
 top=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -54,5 +55,11 @@ if [ "$top" = fecd ]; then
   views_ready eco6; step eco3/6_1_fill.odb
 else
   views_ready eco6; step eco2/6_1_fill.odb; step eco2/6_final.gds
-  views_ready eco7; step eco3/6_1_fill.odb
 fi
+# Rev B's third round reads the final slice views, which make signoff's
+# slice step makes last: make signoff builds that round itself, as run 39
+# did. The steps above must end before make signoff's slice step does, or
+# make signoff starts the same target beside them (in run 39 the gate
+# routed them ahead of the slice's seventh step, and they ended first).
+# Nothing here counts sign-off runs, which make signoff starts only once
+# both tops are built.

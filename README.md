@@ -18,17 +18,19 @@ stage in the north band. Fill is left out. The slice after its seventh
 round (run 35), Rev B after its third round (run 37), and the placed tops
 are in doc/pictures/.*
 
-**Status: every level reads SIGNOFF PASS (S12, T17, T18); `make
-signoff` from a clean checkout has not reached its end (runs 38 and 39,
-see Open). Run 38 rebuilt the slice exactly, and the slice so built read
-SIGNOFF PASS (S13), but its build folder went with the machine it ran on;
-run 39 started again from an empty build folder and has rebuilt the
-slice's base flow and first four rounds, both tops' base flows and first
-rounds and the base top's second round, each equal to its recorded
-run.** The figures below come from the sign-off runs S12 and T17
-(configuration of commit 9a946f2) and T18 (configuration of commit
-f3ff29f), and from earlier runs at the commits that runs/README.rst
-names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
+**Status: `make signoff` from a clean checkout has reached its end
+(run 39, runs/16-clean-build-3.rst and runs/17-clean-build-4.rst): every
+level was rebuilt in an empty build folder to GDS, each step equal to its
+recorded run (netlist, SPEF and DEF; the base top's third round, whose
+recorded files are lost, by its sign-off figures), and its last invocation, at
+6e3ed80, found every level built and ended with every level at SIGNOFF
+PASS (S15, T20, T21) and every own check passing.** Run 39 took about
+10 hours over two sessions, in five invocations in the same build
+folder, with some top steps run beside the slice's by their own targets
+(see Open). The figures below come from the sign-off
+runs S15, T20 and T21 of that last invocation, which read the same
+figures as S12, T17 and T18 on the recorded layouts, and from earlier
+runs at the commits that runs/README.rst names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
 runs/09-rebuild.rst) and then taken through ECO rounds on its routed
 database: a first round with every net routed again (runs 22 to 24,
 runs/10-routed-eco.rst), then rounds that route only the changed nets
@@ -37,7 +39,8 @@ and runs/13-last-rounds.rst), for the slice a threshold-voltage step
 without routing (run 31) and a last round that puts the far loads of one
 long net on a buffer of their own (run 35). The layouts that sign-off
 reads are the slice's run 35, the base top's third round (run 32) and Rev
-B's third round (run 37), each top with the run 35 slice. RTL freeze is
+B's third round (run 37), each top with the run 35 slice, as rebuilt by
+run 39. RTL freeze is
 declared at commit b179396 (section 9.2 of the specification).
 
 `make signoff` now replays that history from a clean checkout (section
@@ -59,7 +62,12 @@ empty build folder at 11af69c (runs/16-clean-build-3.rst), rebuilt the
 slice's base flow and first four rounds, both tops' base flows and first
 rounds and the base top's second round equal to their recorded runs
 again, a round's report and GDS now reading the slice views of the round
-itself, so that the tops' rounds go on beside the slice's.
+itself, so that the tops' rounds go on beside the slice's. In its second
+part (runs/17-clean-build-4.rst) it rebuilt the slice's fifth to seventh
+steps (equal to runs 30, 31 and 35), Rev B's second and third rounds
+(equal to runs 36 and 37) and the base top's third round, whose
+sign-off reads the figures of run 32 to the last digit; then `make
+signoff` ran the three sign-off runs, one at a time, and the own checks.
 
 The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
 at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
@@ -71,30 +79,31 @@ SS, IR drop 1.21%. Rev B's whole run on its third round (run 37) with
 the run 35 slice (T18) reads SIGNOFF PASS, 29 checks: setup +18.5 ps at
 SS, hold +10.1 ps at FF, port register skew 40.1 ps, slew 0.308 ns at
 SS, IR drop 0.93%. Flat timing across the hierarchy passes on both tops
-(`make flat-timing-TOP`). What stays open is in the
-list at the end of the next section: above all, no single `make signoff`
-invocation has built the three levels from a clean checkout; the layouts
-come from stage targets and ECO rounds run one after another over several
-sessions.
+(`make flat-timing-TOP`). The same figures come back in S15, T20 and
+T21 on the layouts that run 39 rebuilt. What stays open is in the list
+at the end of the next section: above all, the chain is longer than a
+working session and has so far reached its end only by being run again
+in a kept build folder, and a build folder lives only as long as its
+machine.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | passes, +4.0 ps WNS (u_control.loading[5] to u_window.g_bank[2].g_window.u_bank.syndrome[97]) | S12, run 35 |
-| Hold, slice | >= 0 at every corner | passes: +26.5 ps SS, +17.0 ps TT, +3.2 ps FF | S12, run 35 |
-| Port register skew, slice | within 50 ps of the mean | passes, 24.1 ps at SS | S12, run 35 |
-| Slew, slice | <= 0.32 ns | passes, 0.281 ns worst (FF) | S12, run 35 |
-| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | passes, +22.1 ps WNS (u_reset_sync.rst_n_out to u_control.count_high[61]) | T17, run 32 |
-| Hold, fecd | >= 0 at every corner | passes: +28.4 ps SS, +25.7 ps TT, +15.1 ps FF | T17, run 32 |
-| Port register skew, fecd | within 50 ps of the mean | passes, 45.8 ps at SS | T17, run 32 |
-| Slew, fecd | <= 0.32 ns | passes, 0.309 ns worst (SS) | T17, run 32 |
-| Core clock at SS, fecd_revb | 1.0 ns, setup slack >= 0 | passes, +18.5 ps WNS (u_fecd.g_lane[0].slice_rst_n into its slice) | T18, run 37 |
-| Hold, fecd_revb | >= 0 at every corner | passes: +17.8 ps SS, +18.5 ps TT, +10.1 ps FF | T18, run 37 |
-| Port register skew, fecd_revb | within 50 ps of the mean | passes, 40.1 ps at SS | T18, run 37 |
-| Slew, fecd_revb | <= 0.32 ns | passes, 0.308 ns worst (SS) | T18, run 37 |
-| Flat timing, fecd | setup and hold >= 0 | passes: +4.3 ps setup, hold +23.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 35 |
-| Flat timing, fecd_revb | setup and hold >= 0 | passes: +4.3 ps setup, hold +17.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd_revb, runs 37 and 35 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | passes, +4.0 ps WNS (u_control.loading[5] to u_window.g_bank[2].g_window.u_bank.syndrome[97]) | S12, run 35; S15, run 39 |
+| Hold, slice | >= 0 at every corner | passes: +26.5 ps SS, +17.0 ps TT, +3.2 ps FF | S12, run 35; S15, run 39 |
+| Port register skew, slice | within 50 ps of the mean | passes, 24.1 ps at SS | S12, run 35; S15, run 39 |
+| Slew, slice | <= 0.32 ns | passes, 0.281 ns worst (FF) | S12, run 35; S15, run 39 |
+| Core clock at SS, fecd | 1.0 ns, setup slack >= 0 | passes, +22.1 ps WNS (u_reset_sync.rst_n_out to u_control.count_high[61]) | T17, run 32; T20, run 39 |
+| Hold, fecd | >= 0 at every corner | passes: +28.4 ps SS, +25.7 ps TT, +15.1 ps FF | T17, run 32; T20, run 39 |
+| Port register skew, fecd | within 50 ps of the mean | passes, 45.8 ps at SS | T17, run 32; T20, run 39 |
+| Slew, fecd | <= 0.32 ns | passes, 0.309 ns worst (SS) | T17, run 32; T20, run 39 |
+| Core clock at SS, fecd_revb | 1.0 ns, setup slack >= 0 | passes, +18.5 ps WNS (u_fecd.g_lane[0].slice_rst_n into its slice) | T18, run 37; T21, run 39 |
+| Hold, fecd_revb | >= 0 at every corner | passes: +17.8 ps SS, +18.5 ps TT, +10.1 ps FF | T18, run 37; T21, run 39 |
+| Port register skew, fecd_revb | within 50 ps of the mean | passes, 40.1 ps at SS | T18, run 37; T21, run 39 |
+| Slew, fecd_revb | <= 0.32 ns | passes, 0.308 ns worst (SS) | T18, run 37; T21, run 39 |
+| Flat timing, fecd | setup and hold >= 0 | passes: +4.3 ps setup, hold +23.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 35; make signoff, run 39 |
+| Flat timing, fecd_revb | setup and hold >= 0 | passes: +4.3 ps setup, hold +17.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd_revb, runs 37 and 35; make signoff, run 39 |
 | DRC, LVS, IR drop | clean, 1.5% per level | slice: pass, IR drop 0.39% (S12); fecd: pass, IR drop 1.21% (T17); fecd_revb: pass, IR drop 0.93% (T18) | S12, T17, T18 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125; S12, T17, T18 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125; T17 |
@@ -164,38 +173,34 @@ Closed in this state of the repository:
   coordinates), the scan shift simulation of all 20 chains and flat
   timing pass.
 - `make signoff` (the slice, then the two tops side by side, then the
-  sign-off runs two at a time beside the own checks, then the hand-off
-  views), which goes on from the last finished stage when run again in
-  the same build folder, and `make handoff`.
+  sign-off runs one at a time, the slice's first, the base top's beside
+  the own checks, then the hand-off views), which goes on from the last
+  finished stage when run again in the same build folder, and `make
+  handoff`. Run 39 built every level with it from an empty build folder
+  and a clean checkout, each step equal to its recorded run, and its last
+  invocation (6e3ed80) ended with SIGNOFF PASS at every level (S15, T20,
+  T21) and every own check passing: the floorplan check of the three
+  levels, the scan shift simulation of all chains (4 at the slice, 20 at
+  each top), the pin swap check (122 swaps), flat timing of both tops
+  (+4.3 ps setup, hold +8.2 ps at FF) and the four-state reset
+  simulation (runs/17-clean-build-4.rst).
 
 Open (signoff/pending is empty: every sign-off item of the three levels
-passes in S12, T17 and T18):
-- `make signoff` from a clean checkout has not reached its end (runs 38
-  and 39, runs/14-clean-build.rst to runs/16-clean-build-3.rst). The chain (the slice's base flow and seven
-  steps, each top's base flow and three rounds, the sign-off runs) takes
-  longer than a working session on this machine; it now goes on from the
-  last finished stage when run again in the same build folder, also from
-  a fresh checkout, and replays the recorded runs: the slice's base flow
-  came out equal to run 19 (netlist, SPEF and DEF), and every slice and
-  top round, run on the recorded round before it, placed the same
-  instances as the recorded round. Run 38 has built the slice to its
-  final layout (every step equal to its recorded run; its sign-off run
-  S13 reads SIGNOFF PASS), both tops' base flows and first rounds (equal
-  to runs 20, 21, 23 and 24 but for the first rounds' SDC files, which
-  no later step reads) and Rev B's second round (equal to run 36), and
-  went on to the base top's second round and Rev B's third, but its
-  build folder went with the machine before that part was recorded. Run
-  39 started again in an empty build folder and in 5 hours rebuilt the
-  slice's base flow and first four rounds, both tops' base flows and
-  first rounds and the base top's second round, each equal to its
-  recorded run; the tops' steps ran beside the slice's by their own
-  targets with the routing gate (the commands that
-  scripts/tops_beside.sh now puts together, which has not run as one
-  script yet). Left: the
-  slice's fifth to seventh steps (about 1.5 hours), the base top's third
-  round and Rev B's second and third, the tops' views, the sign-off runs
-  (about 2 hours, two at a time) and the own checks; `make signoff` run
-  again in its build folder goes on from there.
+passes in S12, T17 and T18, and again in S15, T20 and T21):
+- `make signoff` has reached its end only in pieces: run 39's chain (the
+  slice's base flow and seven steps, each top's base flow and three
+  rounds, the sign-off runs) took about 10.5 hours of machine time over two
+  sessions, in five invocations of `make signoff` in the same build
+  folder, with the tops' rounds run beside the slice's by their own
+  targets and the routing gate (runs/16-clean-build-3.rst and
+  runs/17-clean-build-4.rst), and no single invocation has run from an
+  empty folder to the end. scripts/tops_beside.sh, which puts those
+  commands together, has not run as one piece. Two orders of the sign-off
+  runs were tried and failed in run 39, and are recorded there: each
+  level's sign-off as soon as its views were made (a top's sign-off run
+  beside Rev B's detailed routing ran the machine out of memory), and the
+  slice's sign-off beside the base top's (the top's check `levels` found
+  the slice's run folder emptied).
 - A build folder lives only as long as its machine: the loss of a
   machine takes every finished stage with it (run 38), and a chain
   longer than a session then starts again from an empty folder.
@@ -281,7 +286,13 @@ it (slice 30 GB, top 19 GB, 40 GB in all); `make signoff` does not use it.
 `scripts/tops_beside.sh TOP`, started beside `make signoff` and the gate,
 runs each of a top's steps by the Makefile's own commands as soon as the
 slice views it reads are made, so that the tops' rounds go on beside the
-slice's; `make signoff` then finds them made.
+slice's; `make signoff` then finds them made. Its steps must end before
+`make signoff` has built the slice, or `make signoff` starts the same
+target beside them; Rev B's third round, which reads the final slice, is
+left to `make signoff`. The gate counts detailed routings only: a top's
+sign-off run (about 14 GB) beside a top's routing ran the machine out of
+memory in run 39, and `make signoff` starts its sign-off runs, one at a
+time, only once both tops are built.
 
 ## Repository
 
