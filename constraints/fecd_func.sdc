@@ -98,10 +98,11 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # Core reset
 # ------------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and released through the core reset
-# synchronizer, so it is bounded by one core period instead of a budget
+# rst_n enters the core reset synchronizer on clk and clears the register
+# side's view of the core reset on wb_clk_i at once. Both paths are
+# asynchronous, so they are bounded by one core period instead of a budget.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer absorbs any hold miss on the asynchronous reset
+# The synchronizers absorb any hold miss on the asynchronous reset
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------

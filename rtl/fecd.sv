@@ -87,10 +87,12 @@ module fecd (
   // Core reset
   // ---------------------------------------------------------------------------
 
-  fecd_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+  // Both edges of rst_n are synchronized, so that every register of the core
+  // and every control output leaves or enters reset at one clk edge
+  fecd_sync u_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -334,6 +336,7 @@ module fecd (
     .wb_dat_o          (wb_dat_o),
     .wb_ack_o          (wb_ack_o),
     .test_mode         (test_mode),
+    .rst_n             (rst_n),
     .core_rst_n        (core_rst_n),
     .acknowledge       (acknowledge),
     .waiting           (waiting),

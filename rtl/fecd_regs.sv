@@ -16,6 +16,7 @@ module fecd_regs #(
   output logic [31:0]      wb_dat_o,
   output logic             wb_ack_o,
   input  logic             test_mode,
+  input  logic             rst_n,
   input  logic             core_rst_n,
   input  logic             acknowledge,
   input  logic             waiting,
@@ -33,6 +34,8 @@ module fecd_regs #(
   logic             acknowledge_sync;
   logic             waiting_sync;
   logic             core_running_sync;
+  logic             core_released;
+  logic             released_before;
   logic             sync_status;
   logic             access;
   logic             write;
@@ -46,6 +49,7 @@ module fecd_regs #(
   logic             idle_before;
   logic             settled;
   logic             issue;
+  logic             sent;
   logic             snapshot_done;
   logic             copy;
   logic             busy;
@@ -81,6 +85,26 @@ module fecd_regs #(
     .d   (st_sync),
     .q   (sync_status)
   );
+
+  // ---------------------------------------------------------------------------
+  // Register-side view of the core reset
+  // ---------------------------------------------------------------------------
+
+  // The core enters reset two clk edges after rst_n falls, long before
+  // core_rst_n can pass its synchronizer to this side. This view falls with
+  // rst_n itself and rises two wb_clk_i edges after the release. Besides
+  // released_before, it reaches only the pending bits and the busy bit, each
+  // of which is right whichever value it takes in the cycle where rst_n
+  // falls.
+  fecd_reset_sync u_sync_rst_n (
+    .clk       (wb_clk_i),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_released)
+  );
+
+  always_ff @(posedge wb_clk_i) begin
+    released_before <= core_released;
+  end
 
   // ---------------------------------------------------------------------------
   // Classic cycle
@@ -131,8 +155,13 @@ module fecd_regs #(
       idle_before <= idle;
   end
 
-  assign issue = settled & core_running_sync & !wb_rst_i
+  // A transfer issued in the first cycle of a core reset is dropped by the
+  // core, so its bits stay pending and leave with the reload. issue itself
+  // takes only registered terms, so that a pending bit is never cleared
+  // without its transfer.
+  assign issue = settled & core_running_sync & released_before & !wb_rst_i
                & (pending_apply | pending_clear | pending_snapshot | waiting_sync);
+  assign sent = issue & core_released;
 
   always_ff @(posedge wb_clk_i) begin
     if (wb_rst_i) begin
@@ -140,9 +169,9 @@ module fecd_regs #(
       pending_clear <= 1'b0;
       pending_snapshot <= 1'b0;
     end else begin
-      pending_apply <= (pending_apply & !issue) | command[0];
-      pending_clear <= (pending_clear & !issue) | command[1];
-      pending_snapshot <= (pending_snapshot & !issue) | command[2];
+      pending_apply <= (pending_apply & !sent) | command[0];
+      pending_clear <= (pending_clear & !sent) | command[1];
+      pending_snapshot <= (pending_snapshot & !sent) | command[2];
     end
   end
 
@@ -174,7 +203,7 @@ module fecd_regs #(
   end
 
   assign busy = pending_apply | pending_clear | pending_snapshot | !settled | transfer_snapshot
-              | waiting_sync;
+              | waiting_sync | !core_released;
 
   // ---------------------------------------------------------------------------
   // Counter snapshot

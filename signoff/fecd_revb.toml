@@ -100,13 +100,13 @@ reason = "the top's own scan flops are swapped in and stitched by location after
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+reason = "core reset, taken by the core reset synchronizer on clk and by the register side's view of the core reset on wb_clk_i, which it clears at once"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "scan shift holds the core reset inactive, and its synchronizer is no scan flop"
+reason = "scan shift holds rst_n inactive. The core reset synchronizer's stages are scan flops and shift with their chain, and the register side's view is no scan flop"
 
 # Register names as the register file and core control RTL gives them at
 # the time of writing. They must be confirmed with the RTL before the first
@@ -123,7 +123,7 @@ reason = "core-side acknowledge and waiting flag, which also reload the register
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fecd.u_reset_sync.rst_n_out", "u_fecd.st_sync"]
+from   = ["u_fecd.u_reset_sync.q", "u_fecd.st_sync"]
 reason = "core reset state and stream sync status, read by the register side"
 
 [[crossing]]
