@@ -67,12 +67,14 @@ the block is one short wire.
 
 Scan has 20 chains: chains 0 to 15 run through the slices (slice l chain k
 on scan_in and scan_out bit 4l+k) and chains 16 to 19 through the top.
-Shift is at 10 ns with scan_en and test_mode at 1. test_mode also opens
-every clock gate.
+Chain 19 shifts on wb_clk_i and the others on clk, so both clocks run in
+shift. Shift is at 10 ns with scan_en and test_mode at 1. test_mode also
+opens every clock gate.
 
 7. Hand-off Views
 =================
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of
-the slice and of both tops) are built by the Makefile once the levels are
-routed. They are not built yet.
+The hand-off views of the slice and of both tops are built from their final
+layouts by ``make handoff``. Each level's views are its GDS, LEF, Liberty
+by corner (slow, typical and fast), netlist, SPEF and the constraints of
+each mode (func and shift).

@@ -24,36 +24,36 @@ it. The same holds for wb_clk_i.
 
 .. table:: fecd ports
 
-   ===============  ====  =====  =====  =======  ==============================
-   Port             Dir   Width  Edge   Clock    Function
-   ===============  ====  =====  =====  =======  ==============================
-   clk              in    1      South  -        core clock, 1.0 GHz
-   rst_n            in    1      South  async    core reset, active low
-   in_valid         in    1      West   clk      input word valid
-   in_start         in    1      West   clk      word carries row 0 on lane 0
-   in_data          in    1024   West   clk      256 positions of 4 bits
-   out_valid        out   1      East   clk      output word valid
-   out_start        out   1      East   clk      word is row 0 of a block
-   out_data         out   256    East   clk      corrected hard bits
-   st_valid         out   1      North  clk      one pulse per block period
-   st_corrected     out   12     North  clk      bits corrected in the period
-   st_uncorrected   out   1      North  clk      a codeword left uncorrected
-   st_sync          out   1      North  clk      decoded output running
-   wb_clk_i         in    1      South  -        register clock, 100 MHz
-   wb_rst_i         in    1      South  wb_clk   register reset, active high
-   wb_cyc_i         in    1      South  wb_clk   bus cycle
-   wb_stb_i         in    1      South  wb_clk   strobe
-   wb_we_i          in    1      South  wb_clk   write enable
-   wb_adr_i         in    8      South  wb_clk   word address
-   wb_sel_i         in    4      South  wb_clk   byte selects
-   wb_dat_i         in    32     South  wb_clk   write data
-   wb_dat_o         out   32     South  wb_clk   read data
-   wb_ack_o         out   1      South  wb_clk   acknowledge
-   scan_en          in    1      South  -        scan shift enable
-   test_mode        in    1      South  -        test mode, opens clock gates
-   scan_in          in    20     South  clk      scan chain inputs
-   scan_out         out   20     South  clk      scan chain outputs
-   ===============  ====  =====  =====  =======  ==============================
+   ===============  ====  =====  =====  ==================  ==============================
+   Port             Dir   Width  Edge   Clock               Function
+   ===============  ====  =====  =====  ==================  ==============================
+   clk              in    1      South  -                   core clock, 1.0 GHz
+   rst_n            in    1      South  async               core reset, active low
+   in_valid         in    1      West   clk                 input word valid
+   in_start         in    1      West   clk                 word carries row 0 on lane 0
+   in_data          in    1024   West   clk                 256 positions of 4 bits
+   out_valid        out   1      East   clk                 output word valid
+   out_start        out   1      East   clk                 word is row 0 of a block
+   out_data         out   256    East   clk                 corrected hard bits
+   st_valid         out   1      North  clk                 one pulse per block period
+   st_corrected     out   12     North  clk                 bits corrected in the period
+   st_uncorrected   out   1      North  clk                 a codeword left uncorrected
+   st_sync          out   1      North  clk                 decoded output running
+   wb_clk_i         in    1      South  -                   register clock, 100 MHz
+   wb_rst_i         in    1      South  wb_clk              register reset, active high
+   wb_cyc_i         in    1      South  wb_clk              bus cycle
+   wb_stb_i         in    1      South  wb_clk              strobe
+   wb_we_i          in    1      South  wb_clk              write enable
+   wb_adr_i         in    8      South  wb_clk              word address
+   wb_sel_i         in    4      South  wb_clk              byte selects
+   wb_dat_i         in    32     South  wb_clk              write data
+   wb_dat_o         out   32     South  wb_clk              read data
+   wb_ack_o         out   1      South  wb_clk              acknowledge
+   scan_en          in    1      South  -                   scan shift enable
+   test_mode        in    1      South  -                   test mode, opens clock gates
+   scan_in          in    20     South  clk, bit 19 wb_clk  scan chain inputs
+   scan_out         out   20     South  clk, bit 19 wb_clk  scan chain outputs
+   ===============  ====  =====  =====  ==================  ==============================
 
 st_corrected and st_uncorrected are meaningful only in the cycle of
 st_valid, and hold their value until the next pulse. out_start is asserted
@@ -72,11 +72,11 @@ slice.
 
 .. table:: fecd_slice ports
 
-   ===============  ====  =====  =====  =========================================
+   ===============  ====  =====  =====  ====================================================
    Port             Dir   Width  Edge   Function
-   ===============  ====  =====  =====  =========================================
+   ===============  ====  =====  =====  ====================================================
    clk              in    1      South  core clock
-   rst_n            in    1      South  synchronous reset, active low
+   rst_n            in    1      South  synchronous reset, active low, at least 4 clk cycles
    row_valid        in    1      South  row valid (one slice step)
    row_start        in    1      South  row 0 of a block
    row_data         in    256    South  64 positions of 4 bits
@@ -96,11 +96,13 @@ slice.
    test_mode        in    1      South  test mode
    scan_in          in    4      South  scan chain inputs
    scan_out         out   4      South  scan chain outputs
-   ===============  ====  =====  =====  =========================================
+   ===============  ====  =====  =====  ====================================================
 
-The ev_* counts are meaningful only in the cycle of ev_valid. The slice
-holds every state in a cycle without row_valid, and its outputs then keep
-their value with dec_valid and ev_valid low.
+The ev_* counts are meaningful only in the cycle of ev_valid, and
+dec_start only with dec_valid. ev_restart is high for one cycle, with the
+outputs of the restart step. The slice holds every state in a cycle without
+row_valid, and its outputs then keep their value with dec_valid, ev_valid
+and ev_restart low.
 
 2. Input and Output Streams
 ===========================
@@ -135,7 +137,7 @@ address. The registers are listed below. An address not in the table reads
    0x00     ID              RO      0x46454344   block identifier "FECD"
    0x01     PARAMS          RO      0x00004083   slices, queue depth, decoders
    0x02     CONTROL         RW      0x00000103   settings to apply
-   0x03     COMMAND         WO      -            apply, clear, snapshot
+   0x03     COMMAND         WO      -            apply, clear, snapshot; reads 0
    0x04     APPLIED         RO      0x00000103   settings of the core
    0x05     STATUS          RO      -            handshake and sync state
    0x08     CNT_CORRECTED   RO      0            snapshot: corrected bits
@@ -154,9 +156,9 @@ Bits not listed read 0.
 
 .. table:: Register fields
 
-   ==========  =======  =========================================================
+   ==========  =======  ====================================================================================
    Register    Bits     Field
-   ==========  =======  =========================================================
+   ==========  =======  ====================================================================================
    PARAMS      3:0      DECODERS (3)
    PARAMS      11:4     FLIP_QUEUE_DEPTH (8)
    PARAMS      15:12    slices (4)
@@ -167,9 +169,9 @@ Bits not listed read 0.
    COMMAND     2        snapshot: copy the core's counters to CNT_*
    APPLIED     2:0, 8   the settings in the core, or on their way to it
    STATUS      0        busy: a command, reset or reload is in progress
-   STATUS      1        sync: st_sync, synchronized
-   STATUS      2        waiting: the core waits for its settings after rst_n
-   ==========  =======  =========================================================
+   STATUS      1        sync: st_sync, synchronized, at most 3 wb_clk_i cycles late
+   STATUS      2        waiting: the core waits for its settings after rst_n, at most 3 wb_clk_i cycles late
+   ==========  =======  ====================================================================================
 
 The counters are defined in the Specification, section 3.10: CNT_CORRECTED
 adds ev_corrected of all slices, CNT_UNCORR ev_uncorrected, CNT_CANCELLED
@@ -198,11 +200,13 @@ wb_sel_i holds.
 ------------
 
 A write to COMMAND sets the pending bits that it holds, OR-ed with those
-already pending. When no transfer is in progress, all pending bits leave
-in one transfer and are cleared. An apply transfer carries the value of
+already pending. A write without a command bit changes nothing. When no
+transfer is in progress, all pending bits leave in one transfer at the next
+wb_clk_i edge and are cleared. An apply transfer carries the value of
 CONTROL at that moment, which is also copied into APPLIED. A transfer that
 carries no apply carries the APPLIED settings again. STATUS.busy is set
-from the write until the core's acknowledge has returned.
+from the write until the core's acknowledge has returned. A transfer takes
+at most 8 wb_clk_i cycles plus 8 clk cycles.
 
 In the core, a transfer first loads the settings, then takes the snapshot,
 then clears the counters, so a command with both clear and snapshot reads
@@ -229,7 +233,8 @@ below with their outcome.
                                                       the acknowledge returns
    clear and snapshot in one transfer                 snapshot first
    settings loaded while words are decoded            take effect within 4 clk
-                                                      cycles, at no defined word
+                                                      cycles, at no defined word,
+                                                      the same in all four slices
    =================================================  ===========================
 
 5. Resets
@@ -238,27 +243,34 @@ below with their outcome.
 5.1 Core reset alone
 --------------------
 
-rst_n must be held low for at least 4 clk cycles. It clears the core's
-control state: the input and start pipelines, every slice's start state,
-loaded flags, flip queues and decode pipeline, the event counts, the
-output and status registers and the six counters. Control outputs fall at
-the first rising edge of clk after rst_n falls. SRAM contents and
-datapath registers keep their values, which are never used before they are
-written again. The core's settings return to their defaults and the core
-waits for its settings: after rst_n is released, the register side sends
-the APPLIED settings again without software action, and the core accepts
-no input word until they have arrived. This takes at most 8 wb_clk_i
-cycles plus 8 clk cycles after the release, so wb_clk_i must run. Decoding
-then starts at the first accepted in_start, and out_valid stays low until
-the first loaded block drains, about 418 valid words later.
+rst_n must be held low for at least 4 clk cycles. A two-flop synchronizer
+on clk takes both of its edges, so the core enters reset at the second
+rising edge of clk after rst_n falls and leaves it at the second rising
+edge after rst_n rises. Every control output (out_valid, out_start,
+st_valid, st_sync, st_corrected and st_uncorrected) is cleared at the
+third rising edge of clk after rst_n falls. Where rst_n changes inside the setup
+and hold window of the first edge, each of these comes one edge later.
+The reset clears the core's control state: the input and start pipelines,
+every slice's start state, loaded flags, flip queues and decode pipeline,
+the event counts, the output and status registers and the six counters.
+SRAM contents and datapath registers keep their values, which are never
+used before they are written again. The core's settings return to their
+defaults and the core waits for its settings: after rst_n is released, the
+register side sends the APPLIED settings again without software action,
+and the core accepts no input word until they have arrived. This takes at
+most 8 wb_clk_i cycles plus 8 clk cycles after the release, so wb_clk_i
+must run. Decoding then starts at the first accepted in_start, and
+out_valid stays low until the first loaded block drains, about 418 valid
+words later.
 
-A transfer in progress when rst_n is asserted is dropped by the core, and
-its settings arrive with the reload after the release. Its snapshot or
-clear is lost, the CNT_* registers keep their values, and STATUS.busy
-clears once the acknowledge returns. No transfer is issued while the core
-is in reset, so a command written then stays pending and leaves after the
-release. STATUS.busy is set while the core is in reset and stays set
-until the reload's acknowledge has returned.
+The register side sees the core reset from the moment rst_n falls. A
+transfer in progress at that moment is dropped by the core, and its
+settings arrive with the reload after the release. Its snapshot or clear
+is lost, and the CNT_* registers keep their values. A command that is
+pending when rst_n falls, or written while the core is in reset, stays
+pending and leaves with the reload. STATUS.busy reads 1 from the first
+wb_clk_i edge after rst_n falls until the reload's acknowledge has
+returned.
 
 5.2 Register reset alone
 ------------------------
@@ -270,7 +282,8 @@ request made in the cycle before wb_rst_i rises is still acknowledged in
 the first reset cycle, and its write takes effect. It returns CONTROL, the pending command bits and
 the CNT_* registers to their reset values. It does not change the
 settings in the core, APPLIED, a transfer in progress, the counters in the
-core or the decoded output. STATUS.busy reads 1 during wb_rst_i and for one
+core or the decoded output. A snapshot in transfer is copied to CNT_* after
+wb_rst_i ends. STATUS.busy reads 1 during wb_rst_i and for one
 wb_clk_i cycle after it.
 
 5.3 Both resets

@@ -193,7 +193,8 @@ its count. A row_start at any other step is a misplaced start. It clears
 every loaded flag, every flip queue, any row update in progress and the
 decode pipeline, pulses ev_restart, and makes its own row row 0 of a new
 first block at step 0. The event counts of the interrupted period are
-discarded. Decoded output stops and resumes five periods later.
+discarded. Decoded output stops from the restart step, which outputs no
+decoded row, and resumes five periods later.
 
 3.3 Load unit
 -------------
@@ -213,7 +214,8 @@ completed with row w of B(t): the XOR of h(64+c) over the columns c whose
 hard bit is 1 is XORed into the syndrome, and the least reliable position of
 the row, with the lowest column on a tie, replaces the entry's index when
 its reliability is strictly less than the entry's. A replaced index clears
-the entry's used flag. The tie rule therefore always keeps the
+the entry's used flag, also when a granted flip hits the old index in the
+same step. The tie rule therefore always keeps the
 lowest-numbered least reliable position of the codeword.
 
 3.4 State file
@@ -352,8 +354,9 @@ exactly once, so a block leaves as received with each granted flip applied.
 3.10 Events
 -----------
 
-Each slice counts, per period, the events listed below and presents them
-with ev_valid at the end of step 63.
+Each slice counts the events listed below over the grant steps from step 63
+of the previous period to step 62, and presents them with ev_valid at the
+end of step 63.
 
 .. table:: Slice event counts
 
@@ -362,13 +365,15 @@ with ev_valid at the end of step 63.
    ===============  ========================================================
    ev_corrected     granted flips (bits)
    ev_uncorrected   P0 decodes of a valid pair that read a non-zero syndrome
-                    and are not admitted (failed, cancelled or held)
+                    and are not admitted (failed, cancelled or held), and
+                    every such decode while cfg_enable is 0
    ev_cancelled     cancelled decodes
    ev_held          held decodes
    ===============  ========================================================
 
-ev_restart pulses on a misplaced start. ev_sync is high while the draining
-block is loaded.
+ev_restart pulses on a misplaced start. ev_sync changes at the end of step
+63 to show whether the block that drains in the next period is loaded, and
+falls at a restart.
 
 
 3.11 Word timing
@@ -381,8 +386,11 @@ made by input word K+98+s, because the de-interleaver delays lane 0 by 98
 words and every other register stage advances in every cycle. Row r of the
 block that the slice received from step 64j is output at step 64(j+5)+r+1,
 so it is produced by input word K+98+64(j+5)+r+1, and a block's row 0
-leaves 419 valid words after it entered on lane 0. The cycle stages add a
-fixed number of cycles, which the latency budget of section 8 counts.
+leaves 419 valid words after it entered on lane 0. The cycle stages add
+fixed offsets, which the latency budget of section 8 counts. At the slice,
+the outputs of a step change at the clk edge after the one that takes its
+row. At the top, out_* and st_* (st_sync included) change six clk edges
+after the edge that takes the input word of the step.
 
 4. Memories
 ===========
@@ -722,8 +730,10 @@ expected. The planned size is corrected to about 49,000 cells per slice and
    4           57,377    6,888        6
    ==========  ========  ===========  ==========
 
-At a pre-FEC bit error rate of 4e-3 the reference model leaves residual
-errors of 2.7e-5 with three decoders and 1.9e-5 with four.
+For BPSK with white Gaussian noise at a pre-FEC bit error rate of 4e-3,
+the reliability being \|y\| in steps of 0.125 up to 7, the reference model
+leaves residual errors at level 3 of 2.7e-5 with three decoders and 1.9e-5
+with four.
 
 9.2 RTL freeze
 --------------
