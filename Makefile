@@ -729,6 +729,47 @@ flat-timing-selftest: $(call flat_netlist,fecd) $(call flat_netlist,fecd_slice)
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Reset paths
+# ------------------------------------------------------------------------------
+
+# Every timing path from rst_n in each top's final netlist, read flat with the
+# slice's, must end at the core reset synchronizer's first stage or on the
+# register side (scripts/reset_paths.tcl). Parasitics change no path's ends,
+# so none are read.
+RESET_DIR     = $(CURDIR)/build/reset_paths
+RESET_FIRST_fecd      = u_reset_sync.meta*
+RESET_FIRST_fecd_revb = u_fecd.u_reset_sync.meta*
+
+# $(1) top, $(2) top netlist, $(3) slice netlist, $(4) output folder
+reset_session  = mkdir -p $(4) && env RESET_TOP=$(1) RESET_OUT=$(4) RESET_FIRST_STAGE='$(RESET_FIRST_$(1))' \
+                   RESET_LIBS='$(flat_libs_slow)' RESET_TOP_NETLIST=$(2) RESET_SLICE_NETLIST=$(3) \
+                   RESET_SDC=$(CURDIR)/constraints/fecd_func.sdc \
+                   sta -no_init -no_splash -threads 2 -exit scripts/reset_paths.tcl > $(4).log 2>&1
+
+$(foreach top,$(TOPS),$(eval reset-paths-$(top): $(call flat_netlist,$(top)) $(call flat_netlist,fecd_slice)))
+
+.PHONY: $(addprefix reset-paths-,$(TOPS)) reset-paths-selftest
+$(addprefix reset-paths-,$(TOPS)): reset-paths-%:
+	rm -rf $(RESET_DIR)/$*
+	$(call reset_session,$*,$(call flat_netlist,$*),$(call flat_netlist,fecd_slice),$(RESET_DIR)/$*) \
+	  || { cat $(RESET_DIR)/$*/summary.txt 2>/dev/null || echo "$* reset paths FAIL no result, see $(RESET_DIR)/$*.log"; exit 1; }
+	cat $(RESET_DIR)/$*/summary.txt
+
+# The RTL before the synchronized core reset (5366372), synthesized as the
+# flow does, must fail: its rst_n reaches every control flip-flop on clk
+RESET_BAD_COMMIT ?= 5366372
+reset-paths-selftest: fecd_slice-synth
+	rm -rf $(RESET_DIR)/selftest
+	mkdir -p $(RESET_DIR)/selftest/rtl
+	git archive $(RESET_BAD_COMMIT) rtl | tar -x -C $(RESET_DIR)/selftest
+	$(MAKE) --no-print-directory fecd-synth FECD_RTL=$(RESET_DIR)/selftest/rtl BUILD=$(RESET_DIR)/selftest/flow \
+	  > $(RESET_DIR)/selftest/synth.log 2>&1
+	! ( $(call reset_session,fecd,$(RESET_DIR)/selftest/flow/fecd/results/asap7/fecd/base/1_2_yosys.v,$(call results,fecd_slice)/1_2_yosys.v,$(RESET_DIR)/selftest/check) )
+	grep -q 'FAIL [1-9][0-9]* endpoints on clk beyond the first stage' $(RESET_DIR)/selftest/check/summary.txt
+	cat $(RESET_DIR)/selftest/check/summary.txt
+	@echo 'RESET PATHS SELFTEST PASS'
+
+# ------------------------------------------------------------------------------
 # Tests (the README's test command)
 # ------------------------------------------------------------------------------
 
@@ -768,7 +809,7 @@ bench:
 # slice's threads apart from the tops'.
 SIGNOFF_OWN    = check-final-fecd_slice check-final-fecd check-final-fecd_revb \
                  scan-sim-fecd_slice scan-sim-fecd scan-sim-fecd_revb pin-swaps-fecd_slice \
-                 flat-timing-fecd flat-timing-fecd_revb xsim
+                 flat-timing-fecd flat-timing-fecd_revb reset-paths-fecd reset-paths-fecd_revb xsim
 SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
 signoff_step   = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
                    && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(SIGNOFF_LOGS)/failed; false; }; }

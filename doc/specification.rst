@@ -524,10 +524,24 @@ timing is the check of those paths.
 5.2 Resets
 ----------
 
-rst_n is asserted asynchronously and released through the reset
-synchronizer of the top. Its output, registered once more in each lane,
-is the slices' synchronous rst_n, and the settings reach each slice through
-a copy register of the lane as well.
+rst_n is asynchronous. A two-flop synchronizer on clk takes both of its
+edges, and its output core_rst_n is the synchronous reset of the core's
+control flip-flops, so no path from rst_n reaches any other register or
+clock gate on clk. core_rst_n, registered once more in each lane, is the
+slices' synchronous rst_n, and the settings reach each slice through a
+copy register of the lane as well.
+
+The register side keeps a view of the core reset: a reset synchronizer on
+wb_clk_i that rst_n clears at once and that is released through two
+flip-flops. It holds back the issue of transfers, keeps the pending
+command bits and sets STATUS.busy from the first wb_clk_i edge after rst_n
+falls, before core_rst_n can pass its own synchronizer to the register
+side. In the cycle where rst_n falls the view is asynchronous to wb_clk_i,
+so it reaches only registers that are right with either value: the
+pending bits, the busy bit of the read data, and one register whose
+output holds back the issue, so that a pending bit is never cleared
+without its transfer.
+
 wb_rst_i is synchronous to wb_clk_i. Control flip-flops use a synchronous
 reset, because the ASAP7 scan flip-flops have none. Datapath registers,
 SRAMs and the core's counter snapshot have no reset. Each domain has one
@@ -738,9 +752,9 @@ with four.
 9.2 RTL freeze
 --------------
 
-The RTL is frozen at b179396, after the four-state reset simulation led to
-the last change (STATUS.busy known from the first register cycle of a
-reset). A later RTL change needs a reason from a report, a review or a
+The RTL is frozen at c6797ad, whose last change gave the core reset its
+synchronized assertion and the register side its own view of the core
+reset (section 5.2). A later RTL change needs a reason from a report, a review or a
 failing test. Such reasons stand open. The mutant runs found five pieces
 of slice logic without effect at any port, so no test can catch a mutant
 in them:
@@ -764,16 +778,6 @@ because only the role-0 decoder is counted, so uncorrected_count[1] stays
 only adds a crossing write into an entry that P0 has just read and that the
 next shift overwrites, and a lost reset of lane 0's lane_valid only writes
 and reads SRAM address 0 during reset, before word 0 rewrites it.
-
-A mutant that leaves the reset synchronizer's first stage without reset
-brings the core out of reset one clk cycle early. The Interface
-Specification gives only an upper bound for the reload after a reset, so
-no test can tell the two apart. Reading the register side also shows a
-window that the Interface Specification does not allow for: the register
-side sees the core's reset through a two-flop synchronizer, so a command
-written in the first one or two wb_clk_i cycles of a reset is issued to a
-core in reset and lost. The specification or the RTL must close that
-window.
 
 The slice's sign-off run also reports registers whose next states differ
 from the RTL. This is a synthesis effect and no RTL fault. Yosys folds the

@@ -107,8 +107,8 @@ module fecd_xsim_tb;
     end
   end
 
-  // Internal states count from the release, control outputs from their
-  // second clock edge in reset, because they must fall at the first
+  // Internal states count from the release, control outputs from the third
+  // clock edge in reset, at which they must be cleared
   task automatic watch(input int index, input string name, input role_t role, input logic [255:0] value);
     names[index] = name;
     roles[index] = role;
@@ -190,7 +190,7 @@ module fecd_xsim_tb;
 
     fork
       begin
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         in_window = 1'b1;
       end
       begin
