@@ -22,6 +22,10 @@ module fecd_tb;
   localparam int LATENCY_BOUND = 490;
   localparam int SYNC_MARGIN   = 16;
 
+  // rst_n is moved at least this far from any clock edge, so that no edge
+  // samples it inside its setup and hold window
+  localparam real EDGE_MARGIN_NS = 0.01;
+
   // A slice that counted rows before its first row_start would be at step 0
   // when it arrives after this many leading words, and would not restart
   localparam int LEAD_WORDS    = 30;
@@ -152,6 +156,38 @@ module fecd_tb;
     value = next_random(test_random);
     return int'(value[31:0] % 32'(limit));
   endfunction
+
+  // Whether time t keeps EDGE_MARGIN_NS from every edge of both clocks
+  function automatic logic clear_of_edges(input real t);
+    real clk_half;
+    real wb_half;
+    real from_clk;
+    real from_wb;
+    clk_half = clk_period_ns / 2.0;
+    wb_half  = wb_period_ns / 2.0;
+    from_clk = t - clk_half * $floor(t / clk_half);
+    from_wb  = (t - wb_phase_ns) - wb_half * $floor((t - wb_phase_ns) / wb_half);
+    return from_clk > EDGE_MARGIN_NS && from_clk < clk_half - EDGE_MARGIN_NS
+        && from_wb > EDGE_MARGIN_NS && from_wb < wb_half - EDGE_MARGIN_NS;
+  endfunction
+
+  // Random offset from base, in whole picoseconds from low to below high,
+  // that lands clear of every clock edge
+  function automatic real edge_free_offset(input real base, input real low, input real high);
+    real offset;
+    do begin
+      offset = low + real'(random_below(int'((high - low) * 1000.0))) / 1000.0;
+    end while (!clear_of_edges(base + offset));
+    return offset;
+  endfunction
+
+  // Moves rst_n, a few picoseconds late where now is too close to an edge
+  task automatic set_rst_n(input logic level);
+    while (!clear_of_edges($realtime)) begin
+      #(EDGE_MARGIN_NS);
+    end
+    rst_n = level;
+  endtask
 
   task automatic fail(input string message);
     failures++;
@@ -586,9 +622,41 @@ module fecd_tb;
     end
   endtask
 
+  // Core reset as the two-flop synchronizer on clk takes rst_n: the core's
+  // registers take their reset values at every edge from the third after
+  // rst_n falls to the second after it rises. rst_n is kept off the rising
+  // edges of clk, so the order of processes at an edge does not matter.
+  logic reset_meta   = 1'b1;
+  logic reset_sync   = 1'b1;
+  logic core_cleared = 1'b0;
+  int   fall_cycle   = 0;
+
+  always @(posedge clk) begin
+    reset_meta   <= rst_n;
+    reset_sync   <= reset_meta;
+    core_cleared <= !reset_sync;
+  end
+
+  always @(negedge rst_n) begin
+    fall_cycle = cycle;
+  end
+
+  // Control outputs stay cleared through the reset, reported once per reset
+  logic reset_reported = 1'b0;
+
+  task automatic check_cleared();
+    if ({out_valid, out_start, st_valid, st_sync, st_uncorrected, st_corrected} !== 17'h0
+        && !reset_reported) begin
+      fail({$sformatf("out_valid %b, out_start %b, st_valid %b, st_sync %b, ",
+                      out_valid, out_start, st_valid, st_sync),
+            $sformatf("st_corrected %0d, st_uncorrected %b %0d edges after rst_n falls",
+                      st_corrected, st_uncorrected, cycle - fall_cycle)});
+      reset_reported = 1'b1;
+    end
+  endtask
+
   // Held outputs: out_data changes only with out_valid, and the status
-  // counts only with st_valid. The data registers empty through the first
-  // cycles of a core reset, so the first sample after one is not compared.
+  // counts only with st_valid, at every edge outside a core reset
   logic [255:0] held_data;
   logic [12:0]  held_status;
   logic         held_armed = 1'b0;
@@ -607,7 +675,11 @@ module fecd_tb;
   endtask
 
   // Every port is sampled in the middle of the cycle, where the values do
-  // not depend on the order of processes at a clock edge
+  // not depend on the order of processes at a clock edge. Outputs mean
+  // nothing before the first core reset has cleared them.
+  logic in_core_reset   = 1'b0;
+  logic outputs_defined = 1'b0;
+
   always @(negedge clk) begin
     valid_history[cycle % 64] = in_valid;
     if (presented_index >= 0 && in_valid) begin
@@ -616,7 +688,13 @@ module fecd_tb;
         last_fed = presented_index;
       end
     end
-    if (core_armed && rst_n) begin
+    if (core_cleared) begin
+      if (!in_core_reset) begin
+        segment_clear();
+        reset_reported = 1'b0;
+      end
+      check_cleared();
+    end else if (core_armed) begin
       if (out_valid === 1'b1) begin
         check_output();
       end else if (out_valid !== 1'b0) begin
@@ -630,9 +708,14 @@ module fecd_tb;
       check_sync();
       check_holds();
     end
+    in_core_reset   = core_cleared;
+    outputs_defined = outputs_defined || core_cleared;
+    if (outputs_defined && out_start !== 1'b0 && out_valid !== 1'b1) begin
+      fail($sformatf("out_start %b with out_valid %b", out_start, out_valid));
+    end
     held_data   = out_data;
     held_status = {st_uncorrected, st_corrected};
-    held_armed  = rst_n;
+    held_armed  = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -762,7 +845,6 @@ module fecd_tb;
   task automatic power_on(input int overlap);
     @(negedge clk);
     rst_n = 1'b0;
-    segment_clear();
     @(posedge wb_clk_i);
     wb_rst_i <= 1'b1;
     repeat (overlap) @(posedge wb_clk_i);
@@ -794,25 +876,47 @@ module fecd_tb;
     end
   endtask
 
-  // Core reset of the minimum length, asserted between clock edges; with word
-  // set, an input word with in_start is offered in the first cycle after it.
-  // The control outputs must be low after the first rising edge.
-  task automatic core_reset(input logic word);
-    @(negedge clk);
-    rst_n = 1'b0;
+  // Core reset of at least the minimum length, falling and rising at random
+  // points of a clk cycle. With word set, an input word with in_start is
+  // offered at the first edge after the release. With due set, output words
+  // are due at the first three edges after the fall, so out_valid and st_sync
+  // must still be high at the first two. The monitor checks every control
+  // output cleared from the third edge to the end of the reset.
+  task automatic core_reset(input logic word, input logic due = 1'b0);
+    real edge_time;
+    real fall_offset;
+    real rise_offset;
+    int  low_edges;
+
+    // Fall and rise points
     @(posedge clk);
-    @(negedge clk);
-    if ({out_valid, out_start, st_valid, st_sync} !== 4'b0000) begin
-      fail($sformatf("out_valid %b, out_start %b, st_valid %b, st_sync %b after the first edge of rst_n",
-                     out_valid, out_start, st_valid, st_sync));
+    edge_time   = $realtime;
+    fall_offset = edge_free_offset(edge_time, 0.0, clk_period_ns);
+    low_edges   = 4;
+    rise_offset = edge_free_offset(edge_time + 4.0 * clk_period_ns, 0.0, clk_period_ns);
+    if (rise_offset < fall_offset) begin
+      low_edges   = 5;
+      rise_offset = edge_free_offset(edge_time + 5.0 * clk_period_ns, 0.0, clk_period_ns);
     end
-    segment_clear();
-    @(posedge clk);
-    @(posedge clk);
+
+    #(fall_offset);
+    rst_n = 1'b0;
+
+    // The core is not yet in reset at the first two edges
+    for (int count = 1; count <= 2; count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (due && {out_valid, st_sync} !== 2'b11) begin
+        fail($sformatf("out_valid %b, st_sync %b %0d edges after rst_n falls, before the core is in reset",
+                       out_valid, st_sync, count));
+      end
+    end
+
+    repeat (low_edges - 3) @(posedge clk);
     @(negedge clk);
     force_start_word = word;
     @(posedge clk);
-    @(negedge clk);
+    #(rise_offset);
     rst_n = 1'b1;
     note_core_release();
   endtask
@@ -1115,15 +1219,18 @@ module fecd_tb;
   // Called once the last word before the reset is on offer. Filler words keep
   // the input pattern through the reset and the reload, and the file resumes
   // at resume_word once the longest reload time has passed.
-  // The reset falls in a cycle before an output word is due, which the input
-  // pattern gives fixed_cycles ahead.
+  // The reset falls in the cycle after one in which output words are due at
+  // each of the next three edges, which the input pattern gives fixed_cycles
+  // ahead.
   task automatic core_reset_in_traffic(input int resume_word, input string suffix);
     filler_mode = 1'b1;
     do begin
       @(negedge clk);
       #(clk_period_ns / 4.0);
-    end while (valid_history[(cycle + 2 - fixed_cycles) % 64] !== 1'b1);
-    core_reset(1'b1);
+    end while (valid_history[(cycle + 2 - fixed_cycles) % 64] !== 1'b1
+               || valid_history[(cycle + 3 - fixed_cycles) % 64] !== 1'b1
+               || valid_history[(cycle + 4 - fixed_cycles) % 64] !== 1'b1);
+    core_reset(1'b1, 1'b1);
     load_expect("reset", suffix);
     #(8.0 * wb_period_ns + 8.0 * clk_period_ns);
     @(negedge clk);
@@ -1179,10 +1286,132 @@ module fecd_tb;
     cycles = cycle - start;
   endtask
 
+  // Release point and the reads at which busy cleared, the same in every pass
+  real release_offset = 0.0;
+  int  clear_read     = -1;
+  int  snapshot_read  = -1;
+
+  // One pass: decoded words flow, a snapshot is taken and the core counts at
+  // least one block more. Register cycles are then acknowledged at every
+  // second wb_clk_i edge from A1 on, and rst_n falls at a random point between
+  // fall_low and fall_high after edge W0, so that W1 is the first edge after
+  // the fall and A1 is edge W(slot). The snapshot is written at A1 with
+  // write_first or at A2 with write_second, A3 reads CNT_BLOCKS and every other
+  // cycle reads STATUS. rst_n rises release_offset after A4 in every pass, so the
+  // reads after the release fall on the same edges in every pass.
+  task automatic reset_command_pass(input int slot, input logic write_first, input logic write_second,
+                                    input real fall_low, input real fall_high, input string what);
+    logic [31:0] earlier [6];
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic        write;
+    logic [7:0]  address;
+    real         base;
+    real         edge_w0;
+    real         fall_time;
+    int          access;
+    int          cleared_at;
+
+    // Counts taken, and more counted since
+    load_expect("reset", "0");
+    clear_word_cycles();
+    segment_begin(0, in_count);
+    feed(0, in_count);
+    start_traffic(PATTERN_NINE, 1'b1);
+    while (out_index == 0) begin
+      @(negedge clk);
+    end
+    take_snapshot(what);
+    earlier = snapshot_counts;
+    if (earlier[5] == 32'h0) begin
+      fail({what, ": the snapshot before the reset holds no block"});
+    end
+    while (blocks_seen <= int'(earlier[5])) begin
+      @(negedge clk);
+    end
+
+    // Fall point
+    @(posedge wb_clk_i);
+    base      = $realtime;
+    edge_w0   = base + real'(2 - slot) * wb_period_ns;
+    fall_time = edge_w0 + edge_free_offset(edge_w0, fall_low, fall_high);
+
+    // The input stays idle from the fall, so the core counts nothing after
+    // the reset
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n         = 1'b0;
+        traffic_on    = 1'b0;
+        gearbox_check = 1'b0;
+        #(base + 8.0 * wb_period_ns + release_offset - $realtime);
+        rst_n = 1'b1;
+        note_core_release();
+      end
+      begin
+        @(posedge wb_clk_i);
+        access     = 0;
+        cleared_at = -1;
+        do begin
+          access++;
+          write   = (access == 1 && write_first) || (access == 2 && write_second);
+          address = write ? ADDR_COMMAND : (access == 3 ? ADDR_COUNTERS + 8'd5 : ADDR_STATUS);
+          wb_cycle(write, address, COMMAND_SNAPSHOT, 4'hF, 1'b1, 1'b1, value);
+          if (address == ADDR_COUNTERS + 8'd5 && value !== earlier[5]) begin
+            fail($sformatf("%s: CNT_BLOCKS reads %0d in the reset, not the earlier %0d",
+                           what, value, earlier[5]));
+          end
+          if (address == ADDR_STATUS && access <= 4 && value[STATUS_BUSY] !== 1'b1) begin
+            fail($sformatf("%s: STATUS reads %h, acknowledged %0.3f ns after rst_n falls",
+                           what, value, base + 2.0 * real'(access) * wb_period_ns - fall_time));
+          end
+          if (address == ADDR_STATUS && access > 4 && value[STATUS_BUSY] !== 1'b1) begin
+            cleared_at = access;
+            if (value !== 32'h0) begin
+              fail($sformatf("%s: STATUS reads %h after the reload", what, value));
+            end
+          end
+        end while (cleared_at < 0 && access < 40);
+
+        // Counters after the reload
+        for (int i = 0; i < 6; i++) begin
+          wb_cycle(1'b0, ADDR_COUNTERS + 8'(i), 32'h0, 4'hF, 1'b1, i < 5, value);
+          expected = (write_first || write_second) ? 32'h0 : earlier[i];
+          if (value !== expected) begin
+            fail($sformatf("%s: %s reads %0d after the reload, expected %0d",
+                           what, counter_names[i], value, expected));
+          end
+        end
+      end
+    join
+
+    // Busy clears with the reload's acknowledge. The snapshot copy can hold
+    // busy one cycle longer, so one read is allowed against a reset with no
+    // command, where a transfer of its own would take a whole handshake more.
+    if (cleared_at < 0) begin
+      fail({what, ": STATUS.busy does not clear after the reset"});
+    end else if (!write_first && !write_second) begin
+      clear_read = cleared_at;
+      $display("note: after a reset with no command, STATUS.busy clears at read %0d", cleared_at);
+    end else if (snapshot_read < 0) begin
+      snapshot_read = cleared_at;
+      $display("note: after a reset with a snapshot written, STATUS.busy clears at read %0d", cleared_at);
+      if (cleared_at < clear_read || cleared_at > clear_read + 1) begin
+        fail($sformatf("%s: STATUS.busy clears at read %0d, at read %0d after a reset with no command",
+                       what, cleared_at, clear_read));
+      end
+    end else if (cleared_at != snapshot_read) begin
+      fail($sformatf("%s: STATUS.busy clears at read %0d, at read %0d in the first reset with a snapshot",
+                     what, cleared_at, snapshot_read));
+    end
+  endtask
+
   task automatic run_core_reset();
     int          transfer_cycles;
     int          reload_cycles;
     int          sweep;
+    real         half;
+    real         late;
     logic [31:0] value;
 
     // Decoding from word 0, reset in mid-traffic, decoding again from word 512
@@ -1241,6 +1470,26 @@ module fecd_tb;
     check_after_core_reset(CONTROL_OFF, 1'b1, "interrupted apply of enable 0");
     load_input("levels");
     run_pass("levels", "0_disabled", 0, PATTERN_NINE, 1'b1, "levels with enable 0 after interrupted transfers");
+
+    // Snapshot and STATUS in the first register cycles of a reset
+    reg_write(ADDR_CONTROL, CONTROL_DEFAULT);
+    command(COMMAND_APPLY, "apply of the defaults");
+    core_reset(1'b0);
+    check_after_core_reset(CONTROL_DEFAULT, 1'b0, "reset with the defaults applied");
+    load_input("reset");
+    @(posedge wb_clk_i);
+    release_offset = edge_free_offset($realtime, 0.1 * wb_period_ns, 0.9 * wb_period_ns);
+    clear_read     = -1;
+    snapshot_read  = -1;
+    half           = wb_period_ns / 2.0;
+    late           = wb_period_ns - 2.0 * clk_period_ns;
+    reset_command_pass(1, 1'b0, 1'b0, 0.0,  wb_period_ns, "reset with no command");
+    reset_command_pass(0, 1'b1, 1'b0, 0.0,  wb_period_ns, "snapshot pending when rst_n falls");
+    reset_command_pass(1, 1'b1, 1'b0, 0.0,  half,         "snapshot 5 to 10 clk edges into a reset");
+    reset_command_pass(1, 1'b1, 1'b0, half, wb_period_ns, "snapshot 1 to 5 clk edges into a reset");
+    reset_command_pass(2, 1'b1, 1'b0, late, wb_period_ns, "snapshot 10 to 12 clk edges into a reset");
+    reset_command_pass(1, 1'b0, 1'b1, 0.0,  wb_period_ns, "STATUS in the first register cycle of a reset");
+    reset_command_pass(2, 1'b0, 1'b1, 0.0,  wb_period_ns, "STATUS in the second register cycle of a reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1350,30 +1599,30 @@ module fecd_tb;
     case (variant)
       0: begin
         #(1.0 + real'(random_below(8)));
-        rst_n = 1'b0;
+        set_rst_n(1'b0);
         @(posedge wb_clk_i);
         wb_rst_i <= 1'b1;
         repeat (4) @(posedge wb_clk_i);
         wb_rst_i <= 1'b0;
         #(0.3 + real'(random_below(20)));
-        rst_n = 1'b1;
+        set_rst_n(1'b1);
       end
       1: begin
         wb_rst_i <= 1'b1;
         #(12.7 + real'(random_below(20)));
-        rst_n = 1'b0;
+        set_rst_n(1'b0);
         #(40.2);
-        rst_n = 1'b1;
+        set_rst_n(1'b1);
         repeat (5) @(posedge wb_clk_i);
         wb_rst_i <= 1'b0;
       end
       2: begin
         #(4.6);
-        rst_n = 1'b0;
+        set_rst_n(1'b0);
         @(posedge wb_clk_i);
         wb_rst_i <= 1'b1;
         #(40.2);
-        rst_n = 1'b1;
+        set_rst_n(1'b1);
         repeat (2) @(posedge wb_clk_i);
         wb_rst_i <= 1'b0;
       end
@@ -1381,11 +1630,11 @@ module fecd_tb;
         wb_rst_i <= 1'b1;
         repeat (2) @(posedge wb_clk_i);
         #(wb_period_ns - 0.2);
-        rst_n = 1'b0;
+        set_rst_n(1'b0);
         repeat (5) @(posedge wb_clk_i);
         wb_rst_i <= 1'b0;
         #(3.1 + real'(random_below(30)));
-        rst_n = 1'b1;
+        set_rst_n(1'b1);
       end
     endcase
     @(negedge clk);
@@ -1395,7 +1644,6 @@ module fecd_tb;
     while (wb_rst_i !== 1'b0 || rst_n !== 1'b1) begin
       @(posedge wb_clk_i);
     end
-    segment_clear();
     note_core_release();
     core_armed = 1'b1;
     wait_core_ready(1'b1);
@@ -1583,7 +1831,6 @@ module fecd_tb;
     rst_n = 1'b0;
     repeat (6) @(posedge wb_clk_i);
     @(negedge clk);
-    segment_clear();
     reg_read(ADDR_STATUS, value);
     if (value !== 32'h5) begin
       fail($sformatf("STATUS reads %h during a core reset, expected waiting and busy", value));
