@@ -52,8 +52,10 @@ set sta_preset_clear_arcs_enabled 1
 # Paths from rst_n
 # ------------------------------------------------------------------------------
 
+# One path to each endpoint. -unique_paths_to_endpoint crashes OpenSTA on
+# the netlists after the clock tree.
 set ends [find_timing_paths -from [get_ports rst_n] -path_delay max \
-  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  -group_path_count 100000 -endpoint_path_count 1]
 if {[llength $ends] == 0} {
   fail "no timing path from rst_n"
 }
