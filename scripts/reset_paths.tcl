@@ -52,15 +52,14 @@ set sta_preset_clear_arcs_enabled 1
 # Paths from rst_n
 # ------------------------------------------------------------------------------
 
-# One path to each endpoint. -unique_paths_to_endpoint crashes OpenSTA on
-# the netlists after the clock tree.
 set ends [find_timing_paths -from [get_ports rst_n] -path_delay max \
-  -group_path_count 100000 -endpoint_path_count 1]
+  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {[llength $ends] == 0} {
   fail "no timing path from rst_n"
 }
 
 set rows {}
+set first_pins {}
 set misses 0
 set counts [dict create]
 foreach path_end $ends {
@@ -73,6 +72,7 @@ foreach path_end $ends {
     set verdict "register side"
   } elseif {[string match $first_stage $pin]} {
     set verdict "first stage"
+    lappend first_pins $pin
   } else {
     set verdict "MISS"
     incr misses
@@ -90,13 +90,11 @@ foreach row [lsort $rows] {
 puts $stream ""
 puts $stream "Worst path to each class"
 close $stream
-foreach path_end $ends {
-  set pin [get_full_name [[$path_end vertex] pin]]
-  if {[string match $first_stage $pin]} {
-    sta::redirect_file_append_begin $report_file
-    report_checks -from [get_ports rst_n] -through [get_pins $pin] -path_delay max -format full
-    sta::redirect_file_end
-  }
+# A report deletes the path ends found above, so only their names are kept
+foreach pin $first_pins {
+  sta::redirect_file_append_begin $report_file
+  report_checks -from [get_ports rst_n] -through [get_pins $pin] -path_delay max -format full
+  sta::redirect_file_end
 }
 sta::redirect_file_append_begin $report_file
 report_checks -from [get_ports rst_n] -to [get_clocks wb_clk] -path_delay max -format full
