@@ -66,9 +66,10 @@ continues for 600 clk cycles (60 wb_clk_i cycles). The plusarg
 
 Every watched signal is sampled at the falling edge of its clock, half a
 period after it changes. A sample with any bit at X or Z is an unknown.
-Control outputs are checked from the second rising edge of their clock
-after the reset is asserted, because the Interface Specification, section
-5.1, lets them fall at the first. Internal states are checked from the
+Control outputs on clk are checked from the third rising edge of clk
+after the reset is asserted, at which the Interface Specification, section
+5.1, has them cleared, and wb_ack_o from the second rising edge of
+wb_clk_i. Internal states are checked from the
 release. Data outputs are reported but never fail the run. The roles are
 given below.
 

@@ -94,6 +94,9 @@ utilization counts cells, taps and macros over the core.
    39    8b032ed     fecd        ECO 3      +22.1     0           +15.1     -           0      -            69.5%
    39    8b032ed     fecd_slice  ECO 7      = 35      = 35        = 35      -           0      = 35         = 35
    39    fdccdcf     fecd_revb   ECO 3      = 37      = 37        = 37      -           0      -            -
+   40    5366372     fecd_slice  routed     = 19      = 19        = 19      = 19        0      = 19         = 19
+   40    c6797ad     fecd        global     stopped   -           -         -           -      -            -
+   40    c6797ad     fecd_revb   global     +0.6      0           -1.9      0 (9.8%)    -      -            72%
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -212,6 +215,15 @@ are those of 11af69c. "= 37" means the values that the third part of run
 38 read off run 37's files and did not record. The base top's third round
 has no recorded values to compare; its timing is T19's, equal to T17's
 on run 32 to the last digit.
+
+Note 18: run 40 (runs/18-core-reset.rst) is ``make fecd_slice-views``
+and scripts/tops_beside.sh from an empty build folder on another machine,
+after the core reset changed at c6797ad. The slice's RTL and inputs are
+those of 5366372, and "= 19" means the same netlist, SPEF and DEF as run
+19 (scripts/layout_hashes.sh). The tops are new layouts of the RTL of
+c6797ad; their rows are the flow's report at global route
+(``make report-TOP REPORT_STAGE=5_1_grt``). The session ended in the
+slice's first round and before the tops' detailed routing.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -502,6 +514,27 @@ The testbench and mutant runs are recorded in the same way.
                      39's third round                     ps, hold +10.1 ps at FF, port skew 40.1 ps,
                                                           as T18; make signoff then ends with every
                                                           step passed
+   B5    1577fc6     signoff --only lock,design,bench,    PASS: 16 of 16 bench items on the new core
+                     coverage (the test command)          reset, coverage 100% (604 lines, 220
+                                                          branches) with the listed exclusions
+   M6    1577fc6     signoff --only mutants (in the       PASS: 28 of 30 and 19 of 20 caught; the
+                     same run)                            survivors are those of S15, in slice logic
+   B6    1577fc6     the same bench with rtl/fecd.sv and  FAIL as it must: core_reset,
+                     rtl/fecd_regs.sv of 5366372          register_reset and registers, 13 of 16
+   E2    c6797ad     make early-fecd, early-fecd_revb     SIGNOFF PARTIAL: lock, sdc, constrained and
+                                                          exceptions pass at both tops
+   X1    c6797ad     make xsim, make xsim-selftest        XSIM PASS; the self-test fails as it must
+   RP1   c6797ad     scripts/reset_paths.tcl (make        PASS on the new synthesis and on run 40's
+                     reset-paths-TOP FLAT_STAGE=4_cts),   tops after the tree: the first stage and 8
+                     make reset-paths-selftest            register-side endpoints; FAIL on 5366372's
+                                                          synthesis, 391 clk endpoints
+   CI25  1577fc6     .ci/run on a clean clone             10 passed, 0 failed, 3,392 s in its steps, 4
+                                                          threads, niced beside run 40
+   T22   f6f8721     signoff --only crossings, both tops  PASS, 9 of 9 items at each top (scratch
+                     after the tree (run 40)              configurations naming 4_cts.odb)
+   T23   f6f8721     signoff --only equiv,rtl, both tops  PASS: equiv 6 of 6 and rtl 6 of 6 items at
+                     after the tree (run 40)              each top, in func with scan_en and
+                                                          test_mode at 0
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -11,82 +11,74 @@ built in ASAP7 as the top `fecd` and its Rev B outline `fecd_revb`, with
 
 ![fecd routed](doc/pictures/fecd_6_final.png)
 
-*fecd routed after its third ECO round (run 32): four hardened slices in
-a row over their SRAM pairs, the input register in the south-west corner
-beside its pins, the input bus running east under the slices, the output
-stage in the north band. Fill is left out. The slice after its seventh
-round (run 35), Rev B after its third round (run 37), and the placed tops
-are in doc/pictures/.*
+*fecd routed after its third ECO round (run 32, the RTL of 5366372): four
+hardened slices in a row over their SRAM pairs, the input register in the
+south-west corner beside its pins, the input bus running east under the
+slices, the output stage in the north band. Fill is left out. The slice
+after its seventh round (run 35), Rev B after its third round (run 37),
+the placed tops, and Rev B of the new RTL at global route (run 40,
+doc/pictures/fecd_revb_5_1_grt.png) are in doc/pictures/.*
 
-**Status: `make signoff` from a clean checkout has reached its end
-(run 39, runs/16-clean-build-3.rst and runs/17-clean-build-4.rst): every
-level was rebuilt in an empty build folder to GDS, each step equal to its
-recorded run (netlist, SPEF and DEF; the base top's third round, whose
-recorded files are lost, by its sign-off figures), and its last invocation, at
-6e3ed80, found every level built and ended with every level at SIGNOFF
-PASS (S15, T20, T21) and every own check passing.** Run 39 took about
-10 hours over two sessions, in five invocations in the same build
-folder, with some top steps run beside the slice's by their own targets
-(see Open). The figures below come from the sign-off
-runs S15, T20 and T21 of that last invocation, which read the same
-figures as S12, T17 and T18 on the recorded layouts, and from earlier
-runs at the commits that runs/README.rst names. Every level was rebuilt from commit 4742586 (runs 19 to 21,
-runs/09-rebuild.rst) and then taken through ECO rounds on its routed
-database: a first round with every net routed again (runs 22 to 24,
-runs/10-routed-eco.rst), then rounds that route only the changed nets
-among the old wires (runs/11-second-round.rst, runs/12-closing-rounds.rst
-and runs/13-last-rounds.rst), for the slice a threshold-voltage step
-without routing (run 31) and a last round that puts the far loads of one
-long net on a buffer of their own (run 35). The layouts that sign-off
-reads are the slice's run 35, the base top's third round (run 32) and Rev
-B's third round (run 37), each top with the run 35 slice, as rebuilt by
-run 39. RTL freeze is
-declared at commit b179396 (section 9.2 of the specification).
+**Status: not signed off at this commit.** The core reset changed at
+c6797ad (Interface Specification, section 5.1): rst_n is synchronized on
+both edges, so every core register and control output enters reset at one
+clk edge, and the register side keeps a view of the core reset of its own,
+so that a command written in the first wb_clk_i cycles of a reset is no
+longer lost and STATUS.busy reads 1 from the first wb_clk_i edge. The
+layouts that read SIGNOFF PASS at every level (run 39 at 6e3ed80: S15,
+T20 and T21, runs/16-clean-build-3.rst and runs/17-clean-build-4.rst)
+were built from the RTL before that change. The slice's RTL is unchanged,
+but both tops need new layouts and every level a new sign-off run. Run 40
+(runs/18-core-reset.rst) began that from an empty build folder:
+it rebuilt the slice's base flow equal to run 19 (netlist, SPEF and DEF)
+and took both tops through synthesis, placement and the clock tree on the
+new RTL. There, sign-off's crossings, equivalence and RTL checks and the
+reset path check pass at both tops (runs T22, T23 and RP1 in
+runs/README.rst, on scratch configurations that name the placed
+databases), and Rev B reads +0.6 ps of setup and -1.9 ps of hold at
+global route, with no overflow. The slice's first round and the tops'
+detailed routing had not ended when run 40 was stopped, so they start
+again, in the same build folder if it is kept and from an empty one
+otherwise. The top-level rows of the table below are therefore
+run 39's, for the RTL before the change. The slice's rows hold for this
+commit as well, since run 40 rebuilt its base flow equal to run 19; the
+testbench, coverage and mutant rows come from runs B5 and M6 on the new
+RTL.
 
-`make signoff` now replays that history from a clean checkout (section
-9.4 of the specification, runs/14-clean-build.rst): each top step reads
-the slice views of the round it was made with, the thread counts of the
-recorded runs are pinned, and an interrupted run goes on from its last
-finished stage. In run 38, started in an empty build folder at commit
-a71f097 and run on at 925abaa (documentation only after a71f097), the
-slice's base flow and all seven of its steps came out equal to runs 19,
-22, 25, 27, 29, 30, 31 and 35 (netlist, SPEF and DEF, date lines left
-out, and the views), both tops' base flows equal to runs 20 and 21, and
-their first rounds equal to runs 23 and 24 (netlist, SPEF and DEF; the
-SDC names another reference register for the input delays,
-runs/15-clean-build-2.rst), and Rev B's second round equal to run 36.
-The base top's second and third rounds and Rev B's third, each run on
-the recorded round before it, placed the same instances as the recorded
-round. Run 38's build folder was lost with its machine; run 39, from an
-empty build folder at 11af69c (runs/16-clean-build-3.rst), rebuilt the
-slice's base flow and first four rounds, both tops' base flows and first
-rounds and the base top's second round equal to their recorded runs
-again, a round's report and GDS now reading the slice views of the round
-itself, so that the tops' rounds go on beside the slice's. In its second
-part (runs/17-clean-build-4.rst) it rebuilt the slice's fifth to seventh
-steps (equal to runs 30, 31 and 35), Rev B's second and third rounds
-(equal to runs 36 and 37) and the base top's third round, whose
-sign-off reads the figures of run 32 to the last digit; then `make
-signoff` ran the three sign-off runs, one at a time, and the own checks.
+The testbench checks the new reset at the edges that section 5.1 gives,
+with rst_n falling and rising at random points of a clk cycle, and ends
+its core reset run with seven passes of a snapshot and of STATUS reads in
+the first wb_clk_i cycles of a reset, which fail on the RTL before the
+change. A new own check, `make reset-paths-TOP`, lists every timing path
+from rst_n in a top's netlist, read flat with the slice's and through the
+clear arcs of asynchronous registers, and fails on one that ends at a clk
+register or clock gate other than the synchronizer's first stage. On the
+new synthesis and on both tops of run 40 after the clock tree it finds the
+first stage and eight register-side endpoints; on the RTL before the change it fails with 391 clk endpoints (`make
+reset-paths-selftest`). It has not run on a routed layout of the new RTL.
 
-The slice's whole run on run 35 (S12) reads SIGNOFF PASS: setup +4.0 ps
-at SS, hold +3.2 ps at FF, worst slew 0.281 ns at FF, with clocks, DRC,
-LVS, IR drop, equivalence, gate simulation and mutants. The base top's
-whole run on run 32 with the run 35 slice (T17) reads SIGNOFF PASS with
-every check, `levels`, `drc` and `mutants` among them: setup +22.1 ps at
-SS, hold +15.1 ps at FF, port register skew 45.8 ps, slew 0.309 ns at
-SS, IR drop 1.21%. Rev B's whole run on its third round (run 37) with
-the run 35 slice (T18) reads SIGNOFF PASS, 29 checks: setup +18.5 ps at
-SS, hold +10.1 ps at FF, port register skew 40.1 ps, slew 0.308 ns at
-SS, IR drop 0.93%. Flat timing across the hierarchy passes on both tops
-(`make flat-timing-TOP`). The same figures come back in S15, T20 and
-T21 on the layouts that run 39 rebuilt. What stays open is in the list
-at the end of the next section: above all, the chain is longer than a
-working session and has so far reached its end only by being run again
-in a kept build folder, and a build folder lives only as long as its
-machine.
+The signed-off layouts of run 39 replay the history of runs 19 to 37:
+every level built from commit 4742586 in a clean build folder (runs 19 to
+21, runs/09-rebuild.rst), then ECO rounds on its routed database (a first
+round with every net routed again, runs/10-routed-eco.rst, then rounds
+that route only the changed nets among the old wires,
+runs/11-second-round.rst to runs/13-last-rounds.rst), for the slice a
+threshold-voltage step without routing (run 31) and a last round that puts
+the far loads of one long net on a buffer of their own (run 35). `make
+signoff` builds that chain from a clean checkout (section 9.4 of the
+specification), with the thread counts of the recorded runs pinned and
+each top step reading the slice views of the round it was made with, and
+goes on from its last finished stage when run again in the same build
+folder. Run 39 rebuilt every step equal to its recorded run and ended
+with every level at SIGNOFF PASS and every own check passing, in about 10
+hours over two sessions. The slice's steps are unchanged; the tops'
+later rounds were fitted to their old layouts (see Open).
 
 ## Targets and results
+
+The top-level rows are those of run 39, whose tops were built from the
+RTL before c6797ad.
+
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -105,11 +97,12 @@ machine.
 | Flat timing, fecd | setup and hold >= 0 | passes: +4.3 ps setup, hold +23.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 35; make signoff, run 39 |
 | Flat timing, fecd_revb | setup and hold >= 0 | passes: +4.3 ps setup, hold +17.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd_revb, runs 37 and 35; make signoff, run 39 |
 | DRC, LVS, IR drop | clean, 1.5% per level | slice: pass, IR drop 0.39% (S12); fecd: pass, IR drop 1.21% (T17); fecd_revb: pass, IR drop 0.93% (T18) | S12, T17, T18 |
+| Reset paths | rst_n reaches no clk register or clock gate but the synchronizer's first stage | passes on the new synthesis and on both tops of run 40 after the tree (1 first stage, 8 register-side endpoints); not run on a routed layout | RP1, f6f8721 |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125; S12, T17, T18 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125; T17 |
-| Testbench | every run passes | 12 of 12 runs at every level | B4, eb2cfec; S12, T17, T18 |
-| Coverage | 90% lines and branches | fecd 91.8% / 92.1% without exclusions; 100% with the elaboration-time code excluded, every level | C1, e32bf03; S12, T17, T18 |
-| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M4, c5fcad7; M5; S12, T17, T18 |
+| Testbench | every run passes | 12 of 12 runs at fecd on the new RTL; 12 of 12 at every level on run 39 | B5, 1577fc6; S15, T20, T21 |
+| Coverage | 90% lines and branches | 100% (604 lines, 220 branches) with the elaboration-time code excluded, fecd on the new RTL; 91.8% / 92.1% without exclusions | B5, 1577fc6; C1, e32bf03 |
+| Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19 on the new RTL; on run 39 fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M6, 1577fc6; S15, T20, T21 |
 | Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,430 routed | S12 (synthesis), run 35 (floorplan check) |
 | SLVT share | <= 28% | 21.2% of slice cells routed; 4.5% of the base top's; 4.2% of Rev B's | runs 35, 32 and 37 (floorplan check) |
 | Slice utilization | 48% on the final layout | 47.7% routed, core 138.7 x 277.6 um | run 35 (floorplan check) |
@@ -124,9 +117,18 @@ Closed in this state of the repository:
   schedule, arbiter order, word timing, resets, register port, scan chains
   and clock structure.
 - Bit-exact reference model and its generated cases (model/, tests/cases/).
-- Full-size RTL of both levels (rtl/), frozen at b179396.
-- Self-checking top-level testbench with twelve runs at every level (tb/),
-  all passing; coverage above 90% and in CI. Mutants pass at every level.
+- Full-size RTL of both levels (rtl/), frozen at c6797ad.
+- Self-checking top-level testbench with twelve runs (tb/), all passing
+  on the new RTL (B5); coverage above 90% and in CI; mutants pass (M6).
+- Core reset synchronized on both edges of rst_n, with the register side's
+  own view of the core reset (c6797ad, Interface Specification section
+  5.1, Specification section 5.2). The testbench checks the control
+  outputs at the third clk edge after rst_n falls, and commands and STATUS
+  reads in the first wb_clk_i cycles of a reset; these checks fail on the
+  RTL before the change. The four-state reset simulation passes on the new
+  RTL (`make xsim`). `make reset-paths-TOP` (own check, in `make signoff`)
+  passes on the new synthesis and fails on the old one (`make
+  reset-paths-selftest`).
 - Every level built from one commit (4742586) in a clean build folder, in
   order, to GDS (runs 19 to 21), then through ECO rounds on the routed
   database with the extracted parasitics: a first round with every net
@@ -186,7 +188,16 @@ Closed in this state of the repository:
   simulation (runs/17-clean-build-4.rst).
 
 Open (signoff/pending is empty: every sign-off item of the three levels
-passes in S12, T17 and T18, and again in S15, T20 and T21):
+passed in S15, T20 and T21 on run 39, before the RTL change):
+- The tops have no layout of the RTL of c6797ad, and no level has been
+  signed off on it. Run 40 builds the slice again (its RTL is unchanged)
+  and new top layouts from the new RTL; the reset path check, the scan
+  shift simulation, flat timing and sign-off's crossings, equivalence and
+  gate simulation of the new reset wait for them. The tops' later rounds
+  (the base top's third round takes delay stages out of the branches
+  north2 and lane1, Rev B's second frees two named pins and its third
+  repairs hold alone) were fitted to the layouts of 5366372, and each must
+  be judged again on the new layouts before it runs.
 - `make signoff` has reached its end only in pieces: run 39's chain (the
   slice's base flow and seven steps, each top's base flow and three
   rounds, the sign-off runs) took about 10.5 hours of machine time over two
@@ -209,10 +220,13 @@ passes in S12, T17 and T18, and again in S15, T20 and T21):
   finished; the Makefile now deletes the target of a recipe that fails
   (.DELETE_ON_ERROR), but not one whose make is killed. The stops so far
   came in detailed routing, which writes nothing until it ends.
-- Weakness found by reading the register side: a command written in the
-  first one or two wb_clk_i cycles of a reset reaches a core in reset and
-  is lost, which the Interface Specification does not allow for
-  (specification, section 9.2).
+- In the wb_clk_i cycle in which rst_n falls, the register side's view of
+  the core reset is asynchronous to wb_clk_i. It reaches only the pending
+  command bits, the busy bit of the read data and one register that holds
+  back the issue of transfers, each right with either value (Specification,
+  section 5.2), but a pending bit taken in that window may still leave
+  with a transfer that the core drops, as a transfer in progress at the
+  fall does.
 - Hold at the slice outputs is optimistic in the views, whose
   clock-to-output arcs carry one value for early and late; flat timing
   reads the slice and the top together (figures in the table).
@@ -249,11 +263,11 @@ lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice, the floorplan check's self-test and the
 self-test of the date restore (`make restamp-selftest`). A rehearsal on a
-clean clone of 11af69c passed its 10 steps in 22 minutes with 4 threads
-beside run 39 (CI21); one of 83a0b11 passed its 9 steps in 24.3
-minutes with 8 threads on an otherwise idle machine (CI17), over the aim
-of 20; the mutants with coverage and the slice's placement take most of
-it.
+clean clone of 1577fc6 passed its 10 steps in 3,392 s with 4 threads,
+niced beside run 40 on a slower machine (CI25); one of 11af69c passed in
+22 minutes beside run 39 (CI21), and one of 83a0b11 in 24.3 minutes with
+8 threads on an otherwise idle machine (CI17), over the aim of 20; the
+mutants with coverage and the slice's placement take most of it.
 
 Other targets: `make LEVEL-STAGE` (synth, floorplan, place, cts, grt,
 route, finish, views; in build/flow), `make LEVEL-eco` (the ECO stage, flow
@@ -267,8 +281,10 @@ threshold-voltage step on its second round, `make TOP-eco2vt`, which no
 top uses), `make TOP-merge` (a top's final layout merged again with the
 slice's GDS), `make pin-swaps-fecd_slice`, `make report-LEVEL
 REPORT_STAGE=...` (timing of a stage), `make signoff`, `make handoff`,
-`make pictures`, and `python3 model/gen_cases.py` to regenerate the
-cases. Thread counts are pinned per level and step (CORES_fecd_slice 6
+`make pictures`, `make reset-paths-TOP` and `make reset-paths-selftest`
+(the reset path check and its self-test), `scripts/layout_hashes.sh
+RESULTS_DIR` (the hashes that the run records compare), and `python3
+model/gen_cases.py` to regenerate the cases. Thread counts are pinned per level and step (CORES_fecd_slice 6
 up to global route, CORES_fecd_slice_route 10 for its detailed routing,
 CORES_fecd_slice_eco 8 for its rounds, 6 for the tops' flow and 7 for
 their rounds), since detailed routing gives the same layout again only at
@@ -308,5 +324,5 @@ time, only once both tops are built.
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | designs/ | design files read by `signoff` |
-| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, pin swap check, layout picture, date restore, detailed-routing memory gate, tops' steps beside the slice's |
+| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, reset path check, pin swap check, layout picture, layout hashes, date restore, detailed-routing memory gate, tops' steps beside the slice's |
 | runs/ | run table and run records |
