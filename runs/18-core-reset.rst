@@ -108,7 +108,7 @@ of every timing path from rst_n. On the synthesized new RTL:
    register side wb_clk   setup         902.2  u_regs.u_sync_rst_n.rst_n_out$_DFF_PN0_/D
 
 After the clock tree of run 40 the same nine endpoints are found at both
-tops (Rev B's under u_fecd), with slack from 589 to 895 ps. On the
+tops (Rev B's under u_fecd), with slack from 589 to 939 ps. On the
 synthesis of 5366372 the check fails with 391 clk endpoints, among them
 u_start_gate.u_icg/ENA and every counter of u_control. These netlists
 have no parasitics, which change no path's ends; the check of the routed
@@ -146,7 +146,11 @@ scripts/tops_beside.sh.
    ======================  ============================================================================
 
 The base top's hold repair at global route had not ended at the stop, so
-its figures at global route are not known yet.
+its figures at global route are not known yet. It had inserted over 2,300
+buffers for 1,576 hold endpoints, and for its last 800 iterations the
+worst endpoint stayed at -15.7 ps (word_data[464]/SI, a scan input of the
+input register) and the total at -141 ps, so it was no longer gaining.
+That path must be read before the base top's flow runs again.
 
 What it shows and what it does not
 ==================================
