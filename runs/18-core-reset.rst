@@ -149,8 +149,8 @@ The base top's hold repair at global route had not ended at the stop, so
 its figures at global route are not known yet. It had inserted over 2,300
 buffers for 1,576 hold endpoints, and from its iteration 270 to 1,240 the
 worst endpoint stayed at -15.7 ps (word_data[464]/SI, a scan input of the
-input register) and the total at -141 ps, so it was no longer gaining.
-That path must be read before the base top's flow runs again.
+input register) while the total fell slowly, from -1,773 to -141 ps. That
+path must be read before the base top's flow runs again.
 
 What it shows and what it does not
 ==================================
