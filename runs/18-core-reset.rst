@@ -149,8 +149,12 @@ The base top's hold repair at global route had not ended at the stop, so
 its figures at global route are not known yet. It had inserted over 2,300
 buffers for 1,576 hold endpoints, and from its iteration 270 to 1,240 the
 worst endpoint stayed at -15.7 ps (word_data[464]/SI, a scan input of the
-input register) while the total fell slowly, from -1,773 to -141 ps. That
-path must be read before the base top's flow runs again.
+input register) while the total fell slowly, from -1,773 to -141 ps. At
+the tree (4_cts, placement parasitics) the same path, from
+word_data[457], reads +37.5 ps of hold at the fast corner, its capture
+clock 60 ps later than its launch (leaves 41 and 40 of the lane 0 tap).
+What turns it into a miss at global route must be read before the base
+top's flow runs again.
 
 What it shows and what it does not
 ==================================
