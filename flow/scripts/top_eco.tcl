@@ -241,12 +241,25 @@ if {[info exists ::env(ECO_BRANCH_UNDO)]} {
 # hold of the paths into the branch. The target is the latest branch as
 # routed. A target taken afresh in each round climbs with any branch that
 # overshoots, and then delays the lane registers that feed the slices.
+# Only a branch with at least ECO_BRANCH_MIN_PORTS port registers sets the
+# target (default 1, every branch): on the first layout of c6797ad's RTL,
+# Rev B's lane 1 held a single port register 34 ps after lane 0's 1,024,
+# and the target it set delayed lane 0's row registers into slice 0 by two
+# stages, which left that path at -48 ps. A smaller branch is still delayed
+# when it stands early, and the port skew report below counts it.
 set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
 set stage_delay $::env(TOP_CLOCK_STAGE_PS)
 set gains {}
 eco_port_report "before"
-set target [tcl::mathfunc::max {*}[lmap {region times} [eco_branch_ports] {mean $times}]]
-puts [format "eco: branch target %.1f ps" $target]
+set min_ports [expr {[info exists ::env(ECO_BRANCH_MIN_PORTS)] ? $::env(ECO_BRANCH_MIN_PORTS) : 1}]
+set setters [lmap {region times} [eco_branch_ports] {
+  if {[llength $times] >= $min_ports} {mean $times} else continue
+}]
+if {[llength $setters] == 0} {
+  error "eco: no branch holds $min_ports port registers to set the target"
+}
+set target [tcl::mathfunc::max {*}$setters]
+puts [format "eco: branch target %.1f ps, from branches of %d port registers or more" $target $min_ports]
 for {set round 1} {$round <= 4} {incr round} {
   set branches [eco_branch_ports]
   set inserted {}
