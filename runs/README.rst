@@ -97,6 +97,11 @@ utilization counts cells, taps and macros over the core.
    40    5366372     fecd_slice  routed     = 19      = 19        = 19      = 19        0      = 19         = 19
    40    c6797ad     fecd        global     stopped   -           -         -           -      -            -
    40    c6797ad     fecd_revb   global     +0.6      0           -1.9      0 (9.8%)    -      -            72%
+   41    bb0209c     fecd        global     -5.6      -17.8       -17.3     0 (9.0%)    -      -            69%
+   41    bb0209c     fecd        routed     -1.7      -1.7        -49.8     -           0      -            -
+   41    bb0209c     fecd_revb   routed     -4.3      -4.3        -18.4     -           0      -            -
+   41    678d862     fecd_revb   ECO        -60.1     -60.1       +2.6      -           0      -            -
+   41    678d862     fecd        ECO        stopped   -           -         -           -      -            -
    ====  ==========  ==========  =========  ========  ==========  ========  ==========  =====  ===========  ======
 
 Note 1: the RTL of that run was the working tree before 60b030c, with
@@ -224,6 +229,17 @@ those of 5366372, and "= 19" means the same netlist, SPEF and DEF as run
 c6797ad; their rows are the flow's report at global route
 (``make report-TOP REPORT_STAGE=5_1_grt``). The session ended in the
 slice's first round and before the tops' detailed routing.
+
+Note 19: run 41 (runs/19-new-top-layouts.rst) routes the tops of the RTL
+of c6797ad in run 40's build folder, with the base slice views. The
+global-route row is the flow's report there (``make report-fecd
+REPORT_STAGE=5_1_grt``). The routed rows are the flow's extraction of
+6_final as the first round reads it, both corners loaded, with hold the
+worst of the two corners (FF for the base top, SS for Rev B); they are
+not sign-off's. The ECO rows are the first rounds with the branch target
+of 678d862: Rev B's is read on its 6_final with each corner's extraction
+(scripts/read_final.tcl), hold the worse corner (FF); the base top's was
+in detailed routing at the end of the session.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -535,6 +551,12 @@ The testbench and mutant runs are recorded in the same way.
    T23   f6f8721     signoff --only equiv,rtl, both tops  PASS: equiv 6 of 6 and rtl 6 of 6 items at
                      after the tree (run 40)              each top, in func with scan_en and
                                                           test_mode at 0
+   RP2   bb0209c     make reset-paths-TOP FLAT_STAGE=     PASS at both tops: the first stage (+864.3
+                     6_final, ECO level lists empty       and +894.9 ps) and 8 register-side
+                     (run 41's routed base layouts)       endpoints (runs/reports/*_reset_paths_RP2.txt)
+   CI26  678d862     .ci/run on a clean clone             10 passed, 0 failed, 3,053 s in its steps, 4
+                     (LOCK N/A: no shared folder beside   threads, niced beside two top routings
+                     the clone)
    ====  ==========  ===================================  ==============================================
 
 Run M1 left survivors that needed more decoding activity than the

@@ -29,19 +29,23 @@ layouts that read SIGNOFF PASS at every level (run 39 at 6e3ed80: S15,
 T20 and T21, runs/16-clean-build-3.rst and runs/17-clean-build-4.rst)
 were built from the RTL before that change. The slice's RTL is unchanged,
 but both tops need new layouts and every level a new sign-off run. Run 40
-(runs/18-core-reset.rst) began that from an empty build folder:
-it rebuilt the slice's base flow equal to run 19 (netlist, SPEF and DEF)
-and took both tops through synthesis, placement and the clock tree on the
-new RTL. There, sign-off's crossings, equivalence and RTL checks and the
-reset path check pass at both tops (runs T22, T23 and RP1 in
-runs/README.rst, on scratch configurations that name the placed
-databases), and Rev B reads +0.6 ps of setup and -1.9 ps of hold at
-global route, with no overflow. The slice's first round and the tops'
-detailed routing had not ended when run 40 was stopped, so they start
-again, in the same build folder if it is kept and from an empty one
-otherwise. The top-level rows of the table below are therefore
-run 39's, for the RTL before the change. The slice's rows hold for this
-commit as well, since run 40 rebuilt its base flow equal to run 19; the
+(runs/18-core-reset.rst) began that from an empty build folder: it rebuilt
+the slice's base flow equal to run 19 (netlist, SPEF and DEF) and took
+both tops of the new RTL through the clock tree, where sign-off's
+crossings, equivalence and RTL checks pass (T22, T23). Run 41
+(runs/19-new-top-layouts.rst, at bb0209c and 678d862) routed both tops
+of the new RTL to GDS with no routing violation (pictures
+doc/pictures/fecd_base_6_final.png and fecd_revb_base_6_final.png), and
+the reset path check passes on their routed netlists (RP2). Rev B's first round
+(every net routed again) is routed too and reads, in the flow's own
+extraction, hold +2.6 ps at FF, 9 slew pins and one setup endpoint at
+-60.1 ps (lane 1's row data into slice 1); the base top's first round was
+in detailed routing at the end of the session.
+The slice's first to seventh steps, the tops' later rounds and every
+sign-off run of the new layouts have not run. The top-level rows of the
+table below are therefore run 39's, for the RTL before the change. The
+slice's rows hold for this commit as well, since run 40 rebuilt its base
+flow equal to run 19 and its later steps read the same inputs; the
 testbench, coverage and mutant rows come from runs B5 and M6 on the new
 RTL.
 
@@ -53,9 +57,11 @@ change. A new own check, `make reset-paths-TOP`, lists every timing path
 from rst_n in a top's netlist, read flat with the slice's and through the
 clear arcs of asynchronous registers, and fails on one that ends at a clk
 register or clock gate other than the synchronizer's first stage. On the
-new synthesis and on both tops of run 40 after the clock tree it finds the
-first stage and eight register-side endpoints; on the RTL before the change it fails with 391 clk endpoints (`make
-reset-paths-selftest`). It has not run on a routed layout of the new RTL.
+new synthesis, on both tops of run 40 after the clock tree and on both
+routed base layouts of run 41 it finds the first stage and eight
+register-side endpoints; on the RTL before the change it fails with 391
+clk endpoints (`make reset-paths-selftest`). It has not run on a final
+layout of the new RTL, which does not exist yet.
 
 The signed-off layouts of run 39 replay the history of runs 19 to 37:
 every level built from commit 4742586 in a clean build folder (runs 19 to
@@ -97,7 +103,7 @@ RTL before c6797ad.
 | Flat timing, fecd | setup and hold >= 0 | passes: +4.3 ps setup, hold +23.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd, runs 32 and 35; make signoff, run 39 |
 | Flat timing, fecd_revb | setup and hold >= 0 | passes: +4.3 ps setup, hold +17.8 ps at SS and +8.2 ps at FF | make flat-timing-fecd_revb, runs 37 and 35; make signoff, run 39 |
 | DRC, LVS, IR drop | clean, 1.5% per level | slice: pass, IR drop 0.39% (S12); fecd: pass, IR drop 1.21% (T17); fecd_revb: pass, IR drop 0.93% (T18) | S12, T17, T18 |
-| Reset paths | rst_n reaches no clk register or clock gate but the synchronizer's first stage | passes on the new synthesis and on both tops of run 40 after the tree (1 first stage, 8 register-side endpoints); not run on a routed layout | RP1, f6f8721 |
+| Reset paths | rst_n reaches no clk register or clock gate but the synchronizer's first stage | passes on the new synthesis, on both tops of run 40 after the tree and on both routed base layouts of run 41 (1 first stage, 8 register-side endpoints); not run on a final layout | RP1, f6f8721; RP2, bb0209c |
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125; S12, T17, T18 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125; T17 |
 | Testbench | every run passes | 12 of 12 runs at fecd on the new RTL; 12 of 12 at every level on run 39 | B5, 1577fc6; S15, T20, T21 |
@@ -189,15 +195,26 @@ Closed in this state of the repository:
 
 Open (signoff/pending is empty: every sign-off item of the three levels
 passed in S15, T20 and T21 on run 39, before the RTL change):
-- The tops have no layout of the RTL of c6797ad, and no level has been
-  signed off on it. Run 40 builds the slice again (its RTL is unchanged)
-  and new top layouts from the new RTL; the reset path check, the scan
-  shift simulation, flat timing and sign-off's crossings, equivalence and
-  gate simulation of the new reset wait for them. The tops' later rounds
-  (the base top's third round takes delay stages out of the branches
-  north2 and lane1, Rev B's second frees two named pins and its third
-  repairs hold alone) were fitted to the layouts of 5366372, and each must
-  be judged again on the new layouts before it runs.
+- No level is signed off on the RTL of c6797ad. Both tops are routed
+  (run 41) and Rev B has taken its first round (one setup endpoint
+  at -60.1 ps and 9 slew pins left in the flow's read); the base top's
+  first round stopped in detailed routing at the end of run 41; the slice's
+  rounds (its RTL is unchanged) have not been rebuilt past its base flow,
+  and the scan shift simulation, flat timing and sign-off of the new
+  layouts wait for them. The first round now takes its balancing target
+  only from branches of two port registers or more (678d862): with a
+  single late register setting it, Rev B's lane 0 was delayed by two
+  stages and its row registers into slice 0 fell to -48.2 ps. The tops'
+  later rounds (the base top's third round takes delay stages out of the
+  branches north2 and lane1, Rev B's second frees two named pins and its
+  third repairs hold alone) and the slice views they read were fitted to
+  the layouts of 5366372, and each must be judged again on the new
+  layouts before it runs.
+- This machine routes about 3.5 times slower than run 39's: the slice's
+  base detailed routing took 2 hours 13 minutes and each top's about 2
+  hours, and a slice routing cannot share the memory with a top's, so the
+  slice's seven steps and the tops' rounds need more than one more
+  session.
 - `make signoff` has reached its end only in pieces: run 39's chain (the
   slice's base flow and seven steps, each top's base flow and three
   rounds, the sign-off runs) took about 10.5 hours of machine time over two
