@@ -70,7 +70,16 @@ log):
    fecd_revb  fast  setup WNS   254.0 TNS       0.0  hold WNS   -12.4 TNS     -23.0 ps
    fecd_revb  394 slew violations
 
-These are the flow's figures with several corners loaded, not sign-off's.
+These are the flow's figures with several corners loaded. Sign-off's
+timing groups on the base top's routed base, with a scratch copy of
+signoff/fecd.toml that names it and the base slice's views (run T25,
+runs/reports/fecd_signoff_T25.txt): setup -1.7 ps on one endpoint, hold
+-43.6 ps at FF on 203 endpoints, port skew 104.9 ps at SS (the latest
+port register g_lane[1].u_deint.row_data[7], a scan chain head that
+sign-off counts among the 1,305 port registers), clock slew 168.7 ps at
+TT on 146 clock pins (the worst u_regs.counters[104]/CLK), and 428 slew
+pins at SS, among them slice 0's scan_in[3] at 0.387 ns against the view's
+0.1 ns. The first round exists to repair these.
 
 Reset paths on the routed layouts
 =================================
@@ -150,8 +159,9 @@ First rounds
                            DEF 1af9622ff98e, 9c02b9367d77, b231a4fa0a02
    fecd eco                placement part done (setup +20.2 ps, hold +20.8 ps at SS and +12.7 ps at
                            FF after its placement, 4,097 cells added); in detailed routing from about
-                           04:45 UTC, in its first optimization pass at 06:26, when it was left to be
-                           stopped by the end of the session, since it could not end within it
+                           04:45 UTC; stopped at 06:21 in its first optimization pass, since it could
+                           not end within the session, to free the machine for a sign-off read of
+                           Rev B's round (below)
    ======================  ============================================================================
 
 Rev B's first round, read on its 6_final with the flow's extraction of
@@ -163,6 +173,16 @@ base slice views; runs/reports/fecd_revb_eco_run41.txt):
    final: slow  setup WNS   -60.1 TNS     -60.1  hold WNS    17.7 TNS       0.0 ps
    final: fast  setup WNS   229.5 TNS       0.0  hold WNS     2.6 TNS       0.0 ps
    final: 9 slew violations
+
+Sign-off's timing groups on the same layout, with a scratch copy of
+signoff/fecd_revb.toml that names it and the base slice's views (run T24,
+runs/reports/fecd_revb_signoff_T24.txt), agree: slack fails on that one
+setup endpoint alone (-60.1 ps) and every hold item passes (+2.6 ps at
+FF), electrical fails on 9 slew pins at SS (worst place12331/A, 0.3826
+ns), and clocks passes, with a port skew of 49.2 ps against the limit of
+50: thin, and the round balanced only the 1,299 data port registers, with
+lane 1's single late one left where it stood. With the final slice's
+views these figures will move.
 
 Hold passes at both corners and the slew misses fell from 394 to 9. The
 one setup endpoint is the one that the round read at -64.3 ps after its

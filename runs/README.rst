@@ -239,7 +239,7 @@ worst of the two corners (FF for the base top, SS for Rev B); they are
 not sign-off's. The ECO rows are the first rounds with the branch target
 of 678d862: Rev B's is read on its 6_final with each corner's extraction
 (scripts/read_final.tcl), hold the worse corner (FF); the base top's was
-in detailed routing at the end of the session.
+stopped in detailed routing, since it could not end within the session.
 
 The testbench and mutant runs are recorded in the same way.
 
@@ -554,6 +554,17 @@ The testbench and mutant runs are recorded in the same way.
    RP2   bb0209c     make reset-paths-TOP FLAT_STAGE=     PASS at both tops: the first stage (+864.3
                      6_final, ECO level lists empty       and +894.9 ps) and 8 register-side
                      (run 41's routed base layouts)       endpoints (runs/reports/*_reset_paths_RP2.txt)
+   T24   903a321     signoff --only slack,clocks,         FAIL on slack (setup -60.1 ps on one endpoint,
+                     electrical, Rev B's first round of   lane 1's row_data[15] into slice 1; every
+                     run 41 with the base slice views     hold item passes, +2.6 ps at FF) and
+                     (scratch configuration)              electrical (9 slew pins at SS, worst 0.3826
+                                                          ns); clocks passes 16 of 16, port skew
+                                                          49.2 ps
+   T25   903a321     signoff --only slack,clocks,         FAIL, as a base layout before its rounds:
+                     electrical, the base top's routed    setup -1.7 ps (1 endpoint), hold -43.6 ps at
+                     base of run 41 with the base slice   FF (203 endpoints), port skew 104.9 ps at
+                     views (scratch configuration)        SS, clock slew 168.7 ps at TT (146 pins),
+                                                          428 slew pins at SS
    CI26  678d862     .ci/run on a clean clone             10 passed, 0 failed, 3,053 s in its steps, 4
                      (LOCK N/A: no shared folder beside   threads, niced beside two top routings
                      the clone)

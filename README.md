@@ -39,10 +39,12 @@ doc/pictures/fecd_base_6_final.png and fecd_revb_base_6_final.png), and
 the reset path check passes on their routed netlists (RP2). Rev B's first round
 (every net routed again) is routed too and reads, in the flow's own
 extraction, hold +2.6 ps at FF, 9 slew pins and one setup endpoint at
--60.1 ps (lane 1's row data into slice 1); the base top's first round was
-in detailed routing at the end of the session.
+-60.1 ps (lane 1's row data into slice 1); sign-off's timing groups,
+read with the base slice's views, agree and give a port skew of 49.2 ps
+against the limit of 50 (T24). The base top's first round was
+stopped in detailed routing, since it could not end within the session.
 The slice's first to seventh steps, the tops' later rounds and every
-sign-off run of the new layouts have not run. The top-level rows of the
+whole sign-off run of the new layouts have not run. The top-level rows of the
 table below are therefore run 39's, for the RTL before the change. The
 slice's rows hold for this commit as well, since run 40 rebuilt its base
 flow equal to run 19 and its later steps read the same inputs; the
@@ -198,7 +200,7 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
 - No level is signed off on the RTL of c6797ad. Both tops are routed
   (run 41) and Rev B has taken its first round (one setup endpoint
   at -60.1 ps and 9 slew pins left in the flow's read); the base top's
-  first round stopped in detailed routing at the end of run 41; the slice's
+  first round was stopped in detailed routing in run 41; the slice's
   rounds (its RTL is unchanged) have not been rebuilt past its base flow,
   and the scan shift simulation, flat timing and sign-off of the new
   layouts wait for them. The first round now takes its balancing target
@@ -341,5 +343,5 @@ time, only once both tops are built.
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | designs/ | design files read by `signoff` |
-| scripts/ | floorplan check, stage timing report, scan shift simulation, flat timing, reset path check, pin swap check, layout picture, layout hashes, date restore, detailed-routing memory gate, tops' steps beside the slice's |
+| scripts/ | floorplan check, stage timing report, final and placed-round timing reads, scan shift simulation, flat timing, reset path check, pin swap check, layout picture, layout hashes, date restore, detailed-routing memory gate, tops' steps beside the slice's |
 | runs/ | run table and run records |
