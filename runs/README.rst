@@ -553,7 +553,7 @@ The testbench and mutant runs are recorded in the same way.
                                                           test_mode at 0
    RP2   bb0209c     make reset-paths-TOP FLAT_STAGE=     PASS at both tops: the first stage (+864.3
                      6_final, ECO level lists empty       and +894.9 ps) and 8 register-side
-                     (run 41's routed base layouts)       endpoints (runs/reports/*_reset_paths_RP2.txt)
+                     (run 41's routed base layouts)       endpoints (runs/reports/TOP_reset_paths_RP2.txt)
    T24   903a321     signoff --only slack,clocks,         FAIL on slack (setup -60.1 ps on one endpoint,
                      electrical, Rev B's first round of   lane 1's row_data[15] into slice 1; every
                      run 41 with the base slice views     hold item passes, +2.6 ps at FF) and
