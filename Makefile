@@ -41,24 +41,23 @@ CORES_fecd_revb_eco    ?= 6
 CORES_fecd_revb_eco2   ?= 7
 CORES_fecd_revb_eco3   ?= 6
 # The slice views that each top step reads (SLICE_VIEWS_<top><step>, a slice
-# variant): the views of the slice round that stood when the signed-off
-# layouts were made, since a top's repair depends on them. Its base flow
-# (runs 20 and 21) and first round (runs 23 and 24) read the base slice's
-# views, the base top's second round (run 26) the slice's second round's,
-# its third round (run 32) and Rev B's second round (run 36) the sixth
-# step's, and Rev B's third round (run 37) the seventh round's. A round's
-# final report and GDS read the round's own slice views (orfs_report below),
-# but the top's last round, whose GDS is merged with the final slice's GDS;
-# the views, sign-off and flat timing read the final slice at both tops.
+# variant), since a top's repair depends on them. The base flows and Rev B's
+# first round (run 41) read the base slice's views; the base top's first
+# round and every later round of both tops read the final slice's (eco7).
+# A round's final report and GDS read the round's own slice views
+# (orfs_report below), but the top's last round, whose GDS is merged with
+# the final slice's GDS; the views, sign-off and flat timing read the final
+# slice at both tops. The mapping that the layouts of 5366372 were made with
+# is kept in flow/rounds-5366372.mk, which the build does not read.
 SLICE_VIEWS_fecd_flow       ?= base
 SLICE_VIEWS_fecd_route      ?= base
-SLICE_VIEWS_fecd_eco        ?= base
-SLICE_VIEWS_fecd_eco2       ?= eco2
-SLICE_VIEWS_fecd_eco3       ?= eco6
+SLICE_VIEWS_fecd_eco        ?= eco7
+SLICE_VIEWS_fecd_eco2       ?= eco7
+SLICE_VIEWS_fecd_eco3       ?= eco7
 SLICE_VIEWS_fecd_revb_flow  ?= base
 SLICE_VIEWS_fecd_revb_route ?= base
 SLICE_VIEWS_fecd_revb_eco   ?= base
-SLICE_VIEWS_fecd_revb_eco2  ?= eco6
+SLICE_VIEWS_fecd_revb_eco2  ?= eco7
 SLICE_VIEWS_fecd_revb_eco3  ?= eco7
 slice_dir      = $(BUILD)/fecd_slice/results/asap7/fecd_slice/$(1)
 # The file that stands for a slice variant's views: the final layout's fast
@@ -448,30 +447,12 @@ $(foreach top,$(TOPS),$(foreach round,eco eco2 eco3,$(eval SLICE_VIEWS_$(top)_$(
 orfs_report    = $(call orfs,$(1),$(if $(filter $(2),$(call variant,$(1))),,_$(2)_report))
 eco2_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco2
 eco3_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco3
-# Round 3 of the base top: the first round delayed the north band's branch
-# (north2) and lane 1's branch to the latest branch, and run T13 found their
-# registers up to 61 ps after the mean of all registers. One stage of each
-# comes out (about 17 ps each at SS in the first round's log), which also
-# launches lane 1's row data into its slice earlier.
-ECO3_UNDO_fecd = north2 1 lane1 1
-# Pins that Rev B's second round left without access in detailed routing
-# (DRT-1231, runs 28 and 33, and again in this round's first try, half an
-# hour into routing): their surroundings are routed again from the start
-# (ECO_FREE_PINS in flow/scripts/eco_incremental.tcl; '?' stands for a
-# bracket or '$')
-ECO2_FREE_PINS_fecd_revb = u_fecd.g_lane?0?.u_deint.row_data?66??_DFF_P_/SE u_fecd.g_lane?1?.u_deint.lane_data?125??_DFF_P_/D
-# Rev B's third round repairs hold alone. Its second round (run 36, T18a)
-# passes setup (+22.1 ps at SS) and slew, and misses hold at FF by 17.7 ps
-# on 61 endpoints, lane data into the SRAMs' write data: the SRAM's clock
-# now comes through the second round's slew repeater on its leaf's input
-# (slew_eco38775, 84.6 ps at FF with its wire). The clock steps and slew
-# repair are held off (bounds no register or net reaches), setup is not
-# repaired, and the new nets are estimated with the platform's own wire RC,
-# since the scaled RC, which serves setup, makes hold look better than it
-# routes. The pins of the second round are freed ahead of routing again.
-ECO3_VARS_fecd_revb = ECO_BRANCH_MARGIN_PS=100 ECO_OUTLIER_PS=100 ECO_OUTLIER_LATE_PS=100 \
-  ECO_CLOCK_SLEW_PS=100 SLEW_MARGIN=0 SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=20 ECO_ESTIMATE_SCALE=1.0
-ECO3_FREE_PINS_fecd_revb = $(ECO2_FREE_PINS_fecd_revb)
+# Settings of a top's later rounds that are fitted to one layout:
+# ECO2_FREE_PINS_<top> and ECO3_FREE_PINS_<top> (pins freed ahead of
+# routing, flow/scripts/eco_incremental.tcl), ECO3_UNDO_<top> (branch stages
+# taken out) and ECO3_VARS_<top> (further round settings). The layouts of
+# the present RTL need none so far; those of 5366372 are kept in
+# flow/rounds-5366372.mk.
 # Round 2: run T11 lost 45 ps of the first round's setup when every net was
 # routed again, so setup keeps a wider margin, and branches are only moved
 # when they stand further out than the port skew limit allows. Single port
@@ -481,9 +462,9 @@ ECO3_FREE_PINS_fecd_revb = $(ECO2_FREE_PINS_fecd_revb)
 # (1.15, about 1.3 times the wire delay; the base top's second round read
 # 1.14 times its estimate on the nets it changed, eco_estimate.tcl).
 ECO_TOP_ESTIMATE_SCALE ?= 1.15
-# The base top's second round (run 26) ran before the scale came in and
-# estimates its changed nets with the platform's wire RC
-ECO2_UNSCALED ?= fecd
+# Tops in ECO2_UNSCALED estimate their second round's changed nets with the
+# platform's wire RC (the base top of 5366372, flow/rounds-5366372.mk)
+ECO2_UNSCALED ?=
 top_eco2_vars  = ECO_ESTIMATE_SCALE=$(ECO_TOP_ESTIMATE_SCALE) ECO_OUTLIER_PS=35 ECO_OUTLIER_LATE_PS=45 ECO_OUTLIER_REACH_UM=25 $(subst ECO_REROUTE_ALL=1,ECO_REROUTE_ALL=0,$(subst SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=40,$(subst ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS),ECO_BRANCH_MARGIN_PS=40,$(top_eco_vars))))
 top_eco_vars   = ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_BRANCH_MARGIN_PS=$(ECO_BRANCH_MARGIN_PS) \
                  ECO_BRANCH_MIN_PORTS=$(ECO_BRANCH_MIN_PORTS) \
