@@ -43,8 +43,13 @@ extraction, hold +2.6 ps at FF, 9 slew pins and one setup endpoint at
 read with the base slice's views, agree and give a port skew of 49.2 ps
 against the limit of 50 (T24). The base top's first round was
 stopped in detailed routing, since it could not end within the session.
-The slice's first to seventh steps, the tops' later rounds and every
-whole sign-off run of the new layouts have not run. The top-level rows of the
+Run 42 (runs/20-slice-rounds.rst, at e99a4c2) rebuilt the slice's first
+and second rounds equal to runs 22 and 25; its third was in detailed
+routing at the session's stop. From e99a4c2 the base top's first round
+and both tops' later rounds read the final slice's views, with which the
+tops are signed off. The slice's third to seventh steps, the tops'
+later rounds and every whole sign-off run of the new layouts have not
+run. The top-level rows of the
 table below are therefore run 39's, for the RTL before the change. The
 slice's rows hold for this commit as well, since run 40 rebuilt its base
 flow equal to run 19 and its later steps read the same inputs; the
@@ -203,17 +208,24 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
   first round was stopped in detailed routing in run 41; the slice's
   rounds (its RTL is unchanged) have not been rebuilt past its base flow,
   and the scan shift simulation, flat timing and sign-off of the new
-  layouts wait for them. The first round now takes its balancing target
-  only from branches of two port registers or more (678d862): with a
-  single late register setting it, Rev B's lane 0 was delayed by two
-  stages and its row registers into slice 0 fell to -48.2 ps. The tops'
-  later rounds (the base top's third round takes delay stages out of the
-  branches north2 and lane1, Rev B's second frees two named pins and its
-  third repairs hold alone) and the slice views they read were fitted to
-  the layouts of 5366372, and each must be judged again on the new
-  layouts before it runs.
+  layouts wait for them. The slice's first two rounds are rebuilt (run
+  42, equal to runs 22 and 25). The first round now takes its balancing
+  target only from branches of two port registers or more (678d862):
+  with a single late register setting it, Rev B's lane 0 was delayed by
+  two stages and its row registers into slice 0 fell to -48.2 ps. The
+  round settings fitted to the layouts of 5366372 (pins freed ahead of
+  routing, branch stages taken out of north2 and lane1, Rev B's
+  hold-only third round, the base top's unscaled second round and the
+  slice views each top step read) are kept in flow/rounds-5366372.mk,
+  which the build does not read; they run at commit 5366372, where they
+  stand in the Makefile. The new layouts' later rounds take generic
+  settings until their own reads call for more: a trial second round on
+  Rev B with the base slice views (run 42, not kept) repaired the row
+  data endpoint but left slice 0's scan_in[0] at -36.2 ps in its own
+  scaled estimate, where the plain estimate reads +48.5 ps.
 - This machine routes about 3.5 times slower than run 39's: the slice's
-  base detailed routing took 2 hours 13 minutes and each top's about 2
+  base detailed routing took 2 hours 13 minutes, its first and second
+  rounds' 2 hours 0 minutes and 1 hour 34 minutes, and each top's about 2
   hours, and a slice routing cannot share the memory with a top's, so the
   slice's seven steps and the tops' rounds need more than one more
   session.
