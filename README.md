@@ -43,16 +43,15 @@ extraction, hold +2.6 ps at FF, 9 slew pins and one setup endpoint at
 read with the base slice's views, agree and give a port skew of 49.2 ps
 against the limit of 50 (T24). The base top's first round was
 stopped in detailed routing, since it could not end within the session.
-Run 42 (runs/20-slice-rounds.rst, at e99a4c2) rebuilt the slice's first
-and second rounds equal to runs 22 and 25; its third was in detailed
-routing at the session's stop. From e99a4c2 the base top's first round
-and both tops' later rounds read the final slice's views, with which the
-tops are signed off. The slice's third to seventh steps, the tops'
-later rounds and every whole sign-off run of the new layouts have not
-run. The top-level rows of the
-table below are therefore run 39's, for the RTL before the change. The
-slice's rows hold for this commit as well, since run 40 rebuilt its base
-flow equal to run 19 and its later steps read the same inputs; the
+Runs 42 and 43 (runs/20-slice-rounds.rst at e99a4c2,
+runs/21-slice-final.rst at a1e15da) rebuilt the slice's seven steps
+equal to runs 22 to 35 and wrote the final slice's views. From e99a4c2 the base top's
+first round and both tops' later rounds read the final slice's views,
+with which the tops are signed off. The tops' later rounds and every
+whole sign-off run of the new layouts have not run. The top-level rows of
+the table below are therefore run 39's, for the RTL before the change.
+The slice's rows hold for this commit as well, since runs 40, 42 and 43
+rebuilt its base flow and seven steps equal to runs 19 to 35; the
 testbench, coverage and mutant rows come from runs B5 and M6 on the new
 RTL.
 
@@ -205,11 +204,11 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
 - No level is signed off on the RTL of c6797ad. Both tops are routed
   (run 41) and Rev B has taken its first round (one setup endpoint
   at -60.1 ps and 9 slew pins left in the flow's read); the base top's
-  first round was stopped in detailed routing in run 41; the slice's
-  rounds (its RTL is unchanged) have not been rebuilt past its base flow,
-  and the scan shift simulation, flat timing and sign-off of the new
-  layouts wait for them. The slice's first two rounds are rebuilt (run
-  42, equal to runs 22 and 25). The first round now takes its balancing
+  first round was stopped in detailed routing in run 41; it and both tops'
+  later rounds read the final slice's views, which run 43 wrote, and have
+  not run.
+  The scan shift simulation, flat timing, the reset path check and
+  sign-off of the new final layouts wait for the tops' rounds. The first round now takes its balancing
   target only from branches of two port registers or more (678d862):
   with a single late register setting it, Rev B's lane 0 was delayed by
   two stages and its row registers into slice 0 fell to -48.2 ps. The
@@ -222,13 +221,19 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
   settings until their own reads call for more: a trial second round on
   Rev B with the base slice views (run 42, not kept) repaired the row
   data endpoint but left slice 0's scan_in[0] at -36.2 ps in its own
-  scaled estimate, where the plain estimate reads +48.5 ps.
+  scaled estimate, where the plain estimate reads +48.5 ps; run 43 traced
+  the difference to a long net of the path that the resizer estimated
+  again but that the round leaves routed as it was, so the figure is not
+  the routed one (runs/21-slice-final.rst), which the real round must
+  show.
 - This machine routes about 3.5 times slower than run 39's: the slice's
   base detailed routing took 2 hours 13 minutes, its first and second
   rounds' 2 hours 0 minutes and 1 hour 34 minutes, and each top's about 2
-  hours, and a slice routing cannot share the memory with a top's, so the
-  slice's seven steps and the tops' rounds need more than one more
-  session.
+  hours, and a slice routing cannot share the memory with a top's; the
+  slice's seven steps took three sessions (runs 40, 42 and 43, the later
+  routed rounds from the third on 1 hour 2 minutes to 1 hour 13 minutes
+  of detailed routing each), and the tops'
+  rounds and the sign-off runs need at least two more.
 - `make signoff` has reached its end only in pieces: run 39's chain (the
   slice's base flow and seven steps, each top's base flow and three
   rounds, the sign-off runs) took about 10.5 hours of machine time over two
