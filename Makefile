@@ -757,11 +757,67 @@ reset-paths-selftest: fecd_slice-synth
 # Tests (the README's test command)
 # ------------------------------------------------------------------------------
 
-.PHONY: test model-check bench
-test: model-check bench
+.PHONY: test model-check bench slice-bench slice-bench-selftest
+test: model-check bench slice-bench
 
 model-check:
 	python3 model/test_model.py
+
+# One slice against the model's Slice, for DECODERS 3 (built) and 4, which
+# the top's bench cannot set (tb/fecd_slice_tb.sv). The cases in tests/slice
+# must be those that model/gen_slice_cases.py writes now. Each run is a
+# case, gaps (1: random idle cycles between rows) and a seed.
+SLICE_BENCH       ?= build/slice_bench
+SLICE_BENCH_FILES  = $(shell python3 -c 'import json; print(*json.load(open("designs/fecd_slice.json"))["files"])')
+SLICE_BENCH_RUNS   = stress_lane0:0:1 stress_lane0:1:2 workload_lane1:1:3 misplaced_lane0:0:1 misplaced_lane0:1:4
+
+# $(1) work directory, $(2) RTL root; fails if any run fails, after all ran
+slice_bench_run   = mkdir -p $(1) && rm -f $(1)/failed && \
+                    for decoders in 3 4; do \
+                      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module fecd_slice_tb \
+                        -GDECODERS=$$decoders --Mdir $(1)/d$$decoders -o fecd_slice_tb -j $(NUM_CORES) \
+                        tb/fecd_slice_tb.sv $(XSIM_MODELS) $(addprefix $(2)/,$(SLICE_BENCH_FILES)) \
+                        > $(1)/build_d$$decoders.log 2>&1 || { echo "slice bench: DECODERS $$decoders did not build"; \
+                        tail -n 20 $(1)/build_d$$decoders.log; echo build_d$$decoders >> $(1)/failed; continue; }; \
+                      for run in $(SLICE_BENCH_RUNS); do \
+                        set -- $$(echo $$run | tr : ' '); \
+                        log=$(1)/d$${decoders}_$$1_gaps$$2_seed$$3.log; \
+                        if timeout 120 $(1)/d$$decoders/fecd_slice_tb +case=$$1 +gaps=$$2 +seed=$$3 > $$log 2>&1 \
+                           && tail -n 20 $$log | grep -q '^SLICE BENCH PASS$$' && ! grep -q 'SLICE BENCH FAIL' $$log; then \
+                          echo "slice bench: PASS DECODERS $$decoders $$1 gaps $$2 seed $$3"; \
+                        else \
+                          echo "slice bench: FAIL DECODERS $$decoders $$1 gaps $$2 seed $$3 ($$log)"; \
+                          grep -m 5 'SLICE BENCH' $$log; echo d$${decoders}_$$1_gaps$$2_seed$$3 >> $(1)/failed; \
+                        fi; \
+                      done; \
+                    done; \
+                    test ! -s $(1)/failed
+
+slice-bench:
+	python3 model/gen_slice_cases.py --check
+	rm -rf $(SLICE_BENCH)/main
+	$(call slice_bench_run,$(SLICE_BENCH)/main,.)
+	@echo 'SLICE BENCH RUNS PASS'
+
+# Must fail: a copy of the cases with one expected row changed, and the RTL
+# with rank[7] of the flip queue taking pending[6] off instead of adding it
+# (grant slots 6 and 7 carry decoder 3 of DECODERS 4 alone, so the runs of
+# DECODERS 3 pass and those of stress_lane0 with DECODERS 4 fail)
+slice-bench-selftest:
+	rm -rf $(SLICE_BENCH)/selftest
+	mkdir -p $(SLICE_BENCH)/selftest
+	cp -r tests/slice $(SLICE_BENCH)/selftest/cases
+	sed -i '10{s/0$$/1/;t;s/.$$/0/}' $(SLICE_BENCH)/selftest/cases/stress_lane0/expect_d4.hex
+	! cmp -s tests/slice/stress_lane0/expect_d4.hex $(SLICE_BENCH)/selftest/cases/stress_lane0/expect_d4.hex
+	! python3 model/gen_slice_cases.py --check --folder $(SLICE_BENCH)/selftest/cases
+	cp -r rtl $(SLICE_BENCH)/selftest/rtl
+	sed -i "s/rank\[7\] = quad_count\[0\] + 3'(pair_count\[2\]) + 3'(pending\[6\]);/rank[7] = quad_count[0] + 3'(pair_count[2]) - 3'(pending[6]);/" \
+	  $(SLICE_BENCH)/selftest/rtl/fecd_flip_queue.sv
+	! cmp -s rtl/fecd_flip_queue.sv $(SLICE_BENCH)/selftest/rtl/fecd_flip_queue.sv
+	! ( $(call slice_bench_run,$(SLICE_BENCH)/selftest/work,$(SLICE_BENCH)/selftest) )
+	grep -qx 'd4_stress_lane0_gaps0_seed1' $(SLICE_BENCH)/selftest/work/failed
+	! grep -q '^d3_' $(SLICE_BENCH)/selftest/work/failed
+	@echo 'SLICE BENCH SELFTEST PASS'
 
 # Testbench on the RTL, with its mutants, at the base top
 bench:

@@ -590,7 +590,13 @@ not affected.
 5.4 Own checks
 --------------
 
-Short checks of the project's own complement the sign-off command. The scan
+Short checks of the project's own complement the sign-off command. The
+slice bench (``make slice-bench``, part of the test command) runs one
+fecd_slice with DECODERS 3 and with DECODERS 4, which the top's testbench
+cannot set since the top builds 3, on the rows of one lane of the
+reference model's cases, with and without idle cycles between rows. It
+compares every decoded row, period event and restart with the model's
+slice, and the cycle in which each leaves. The scan
 shift simulation (``make scan-sim-LEVEL``) traces every chain of a level's
 database, through the slices at a top, and shifts a random pattern, all
 zeros and all ones through every chain of the gate netlist in Verilator.
@@ -610,7 +616,8 @@ input and passes only if the check fails.
 The reference model is a word-level program of sections 1 to 3 and of the
 counters. It takes the sequence of accepted input words and returns the
 sequence of output words and the counter totals, and it writes the test
-inputs of the testbench with their expected results.
+inputs of the testbench and of the slice bench with their expected
+results.
 
 7. Floorplan
 ============
