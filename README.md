@@ -53,7 +53,7 @@ the table below are therefore run 39's, for the RTL before the change.
 The slice's rows hold for this commit as well, since runs 40, 42 and 43
 rebuilt its base flow and seven steps equal to runs 19 to 35; the
 testbench, coverage and mutant rows come from runs B5 and M6 on the new
-RTL.
+RTL, and the slice bench's from SB1 and SB2 at 0745c93.
 
 The testbench checks the new reset at the edges that section 5.1 gives,
 with rst_n falling and rising at random points of a clk cycle, and ends
@@ -113,6 +113,7 @@ RTL before c6797ad.
 | Pin-to-pin latency | <= 490 cycles | 473 (workload, 9 in 10); 477 at 25 in 28 | bench B1, b161125; S12, T17, T18 |
 | Throughput | >= 228.5 Gb/s | 230.4 Gb/s | bench B1, b161125; T17 |
 | Testbench | every run passes | 12 of 12 runs at fecd on the new RTL; 12 of 12 at every level on run 39 | B5, 1577fc6; S15, T20, T21 |
+| Slice bench (own), DECODERS 3 and 4 | every run passes | 10 of 10 runs (5 at each count); the self-test's flip queue mutant fails both stress_lane0 runs of DECODERS 4 | SB1, SB2, 0745c93 |
 | Coverage | 90% lines and branches | 100% (604 lines, 220 branches) with the elaboration-time code excluded, fecd on the new RTL; 91.8% / 92.1% without exclusions | B5, 1577fc6; C1, e32bf03 |
 | Mutants caught | 26 of 30, 14 of 20 control | fecd 28 and 19 on the new RTL; on run 39 fecd 28 and 19, fecd_revb 27 and 19, fecd_slice 27 and 19 | M6, 1577fc6; S15, T20, T21 |
 | Slice cells | planned 56,000 (1.5x allowed) | 62,570 at synthesis, 69,430 routed | S12 (synthesis), run 35 (floorplan check) |
@@ -132,6 +133,19 @@ Closed in this state of the repository:
 - Full-size RTL of both levels (rtl/), frozen at c6797ad.
 - Self-checking top-level testbench with twelve runs (tb/), all passing
   on the new RTL (B5); coverage above 90% and in CI; mutants pass (M6).
+- Slice bench (tb/fecd_slice_tb.sv, `make slice-bench`, in the test
+  command): one fecd_slice with DECODERS 3 and with DECODERS 4, which the
+  top cannot build (Specification, section 3.5), on the rows of one lane
+  of the stress, workload and misplaced cases, with and without idle
+  cycles, compared row by row, event by event and cycle by cycle with the
+  model's slice (cases in tests/slice, written and checked by
+  model/gen_slice_cases.py). All 10 runs pass (SB1). With DECODERS 3 grant
+  slots 6 and 7 never carry a grant, so a fault in the flip queue's rank
+  of slot 7 reaches no port of fecd or fecd_revb; with DECODERS 4 decoder
+  3 pushes two flips into one queue in one step, and the self-test (`make
+  slice-bench-selftest`, a CI step) sees the bench fail on the RTL with
+  rank[7] taking pending[6] off instead of adding it, and the case check
+  fail on a changed expected row (SB2).
 - Core reset synchronized on both edges of rst_n, with the register side's
   own view of the core reset (c6797ad, Interface Specification section
   5.1, Specification section 5.2). The testbench checks the control
@@ -277,6 +291,12 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
 - Margins are thin where sign-off passes: the slice has +4.0 ps of setup
   and +3.2 ps of hold at FF, and each slice round's detailed routing takes
   about 26 minutes and 29 GB however few nets change.
+- DECODERS 4 is checked only by the slice bench, on the RTL: sign-off's
+  bench, coverage and mutants run the built DECODERS 3 (coverage excludes
+  the DECODERS 4 arms), and no netlist and no top has DECODERS 4. Of the
+  slice bench's cases only stress_lane0 has double steps of decoder 3
+  whose two flips go to one queue (14 with DECODERS 4); the other two
+  have none.
 
 ## Building and testing
 
@@ -292,13 +312,15 @@ The test command, run by CI, is:
 make test
 ```
 
-It runs the model's self-checks and `signoff run signoff/fecd.toml --only
-lock,design,bench,mutants,coverage`. CI (.ci/run) also places the slice
+It runs the model's self-checks, `signoff run signoff/fecd.toml --only
+lock,design,bench,mutants,coverage` and the slice bench with DECODERS 3
+and 4 (`make slice-bench`, about a minute). CI (.ci/run) also places the slice
 (`make fecd_slice-place`), holds it to the floorplan and scan targets
 (`make check-fecd_slice`) and runs `signoff run --early` on every level
 (`make early`), and runs the four-state simulation, the scan shift
-simulation of the placed slice, the floorplan check's self-test and the
-self-test of the date restore (`make restamp-selftest`). A rehearsal on a
+simulation of the placed slice, the slice bench's self-test, the
+floorplan check's self-test and the self-test of the date restore (`make
+restamp-selftest`). A rehearsal on a
 clean clone of 1577fc6 passed its 10 steps in 3,392 s with 4 threads,
 niced beside run 40 on a slower machine (CI25); one of 11af69c passed in
 22 minutes beside run 39 (CI21), and one of 83a0b11 in 24.3 minutes with
@@ -353,9 +375,10 @@ time, only once both tops are built.
 | doc/ | specification, interface, design review, pictures |
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | simulation model of the SRAM macro |
-| tb/ | top-level testbench, four-state reset testbench |
-| model/ | reference model, case generator, threshold sweep |
+| tb/ | top-level testbench, slice bench, four-state reset testbench |
+| model/ | reference model, case generators, threshold sweep |
 | tests/cases/ | generated testbench cases |
+| tests/slice/ | generated slice bench cases |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
 | signoff/ | sign-off configurations, locked limits, open items |
