@@ -320,8 +320,9 @@ and 4 (`make slice-bench`, about a minute). CI (.ci/run) also places the slice
 (`make early`), and runs the four-state simulation, the scan shift
 simulation of the placed slice, the slice bench's self-test, the
 floorplan check's self-test and the self-test of the date restore (`make
-restamp-selftest`). A rehearsal on a
-clean clone of 1577fc6 passed its 10 steps in 3,392 s with 4 threads,
+restamp-selftest`). A rehearsal on a clean clone of 0745c93 passed its 11
+steps in 1,816 s with 8 threads, niced, beside nothing but runs SB1 and SB2 (CI28). One
+of 1577fc6 passed its 10 steps in 3,392 s with 4 threads,
 niced beside run 40 on a slower machine (CI25); one of 11af69c passed in
 22 minutes beside run 39 (CI21), and one of 83a0b11 in 24.3 minutes with
 8 threads on an otherwise idle machine (CI17), over the aim of 20; the
