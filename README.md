@@ -296,7 +296,8 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
   the DECODERS 4 arms), and no netlist and no top has DECODERS 4. Of the
   slice bench's cases only stress_lane0 has double steps of decoder 3
   whose two flips go to one queue (14 with DECODERS 4); the other two
-  have none.
+  have none. The slice bench does not check ev_sync or the scan ports,
+  and runs level 3 with enable 1 only.
 
 ## Building and testing
 
