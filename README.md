@@ -135,7 +135,7 @@ Closed in this state of the repository:
   on the new RTL (B5); coverage above 90% and in CI; mutants pass (M6).
 - Slice bench (tb/fecd_slice_tb.sv, `make slice-bench`, in the test
   command): one fecd_slice with DECODERS 3 and with DECODERS 4, which the
-  top cannot build (Specification, section 3.5), on the rows of one lane
+  top does not build (Specification, section 3.5), on the rows of one lane
   of the stress, workload and misplaced cases, with and without idle
   cycles, compared row by row, event by event and cycle by cycle with the
   model's slice (cases in tests/slice, written and checked by
