@@ -8,15 +8,16 @@
 #   scripts/tops_beside.sh fecd > fecd.log & scripts/tops_beside.sh fecd_revb > fecd_revb.log &
 #
 # make signoff builds the slice's base flow and seven steps first and the tops
-# after them. A top step reads only the slice views that SLICE_VIEWS_* names,
-# so each is run here as soon as those views are made, with the Makefile's
-# own commands and thread counts: the base flow with the base slice views
-# (the flow's targets up to global route and finish, as the Makefile's
-# LEVEL-finish runs them), then each round's database and its
-# report and GDS by make. make signoff then finds them made. Run with the
-# gate, since a top's detailed routing cannot share the machine's memory
-# with the slice's. The commands of run 39 (runs/16-clean-build-3.rst and
-# runs/17-clean-build-4.rst).
+# after them. A top step reads only the slice views that SLICE_VIEWS_* names
+# (the Makefile), so each is run here as soon as those views are made, with
+# the Makefile's own commands and thread counts: the base flow with the base
+# slice views (the flow's targets up to global route and finish, as the
+# Makefile's LEVEL-finish runs them), then each round's database and its
+# report and GDS by make. Both base flows and Rev B's first round read the
+# base slice views; the base top's first round and both tops' later rounds
+# read the final slice's (eco7), so they wait for the slice's last step.
+# make signoff then finds them made. Run with the gate, since a top's
+# detailed routing cannot share the machine's memory with the slice's.
 set -u
 top=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -48,18 +49,11 @@ case "$flow $route" in *SLICE_RESULTS=$slice/base*SLICE_RESULTS=$slice/base*) ;;
 eval nice -n 10 "$flow" "$results/base/5_1_grt.odb" || { say "global route FAILED"; exit 1; }
 eval nice -n 10 "$route" finish || { say "finish FAILED"; exit 1; }
 say "base flow done"
-step eco/6_1_fill.odb
-step eco/6_final.gds
-if [ "$top" = fecd ]; then
-  views_ready eco2; step eco2/6_1_fill.odb; step eco2/6_final.gds
-  views_ready eco6; step eco3/6_1_fill.odb
-else
-  views_ready eco6; step eco2/6_1_fill.odb; step eco2/6_final.gds
-fi
-# Rev B's third round reads the final slice views, which make signoff's
-# slice step makes last: make signoff builds that round itself, as run 39
-# did. The steps above must end before make signoff's slice step does, or
-# make signoff starts the same target beside them (in run 39 the gate
-# routed them ahead of the slice's seventh step, and they ended first).
-# Nothing here counts sign-off runs, which make signoff starts only once
-# both tops are built.
+final=$(make --no-print-directory -s --eval 'print-variant: ; $(info $(call variant,fecd_slice))' print-variant 2>/dev/null)
+for round in eco eco2 eco3; do
+  views=$(make --no-print-directory -s --eval "print-views: ; \$(info \$(SLICE_VIEWS_${top}_$round))" print-views 2>/dev/null)
+  [ "$views" = "$final" ] && views_ready "$views"
+  step "$round/6_1_fill.odb"
+  step "$round/6_final.gds"
+done
+say "rounds done"
