@@ -1,23 +1,26 @@
 #!/bin/bash
 # ==============================================================================
-# scripts/tops_beside.sh TOP: a top's base flow and rounds beside make signoff
+# scripts/tops_beside.sh TOP: a top's base flow and rounds beside the slice's chain
 # ==============================================================================
 #
 #   python3 scripts/drgate.py > drgate.log &      (the detailed-routing gate)
-#   make signoff NUM_CORES=7 > signoff.log &
+#   make fecd_slice-views > slice.log &          (the slice's chain)
 #   scripts/tops_beside.sh fecd > fecd.log & scripts/tops_beside.sh fecd_revb > fecd_revb.log &
+#   (then make signoff, which finds every level built)
 #
-# make signoff builds the slice's base flow and seven steps first and the tops
-# after them. A top step reads only the slice views that SLICE_VIEWS_* names
-# (the Makefile), so each is run here as soon as those views are made, with
-# the Makefile's own commands and thread counts: the base flow with the base
-# slice views (the flow's targets up to global route and finish, as the
-# Makefile's LEVEL-finish runs them), then each round's database and its
-# report and GDS by make. Both base flows and Rev B's first round read the
-# base slice views; the base top's first round and both tops' later rounds
-# read the final slice's (eco7), so they wait for the slice's last step.
-# make signoff then finds them made. Run with the gate, since a top's
-# detailed routing cannot share the machine's memory with the slice's.
+# make signoff builds the slice's base flow and seven steps first and the
+# tops after them, and would start a top's rounds beside this script's once
+# the slice is built; so the slice's chain runs by its own target. A top step
+# reads only the slice views that SLICE_VIEWS_* names (the Makefile), so each
+# is run here as soon as those views are made, with the Makefile's own
+# commands and thread counts: the base flow with the base slice views (the
+# flow's targets up to global route and finish, as the Makefile's
+# LEVEL-finish runs them), then each round's database and its report and GDS
+# by make. Both base flows and Rev B's first round read the base slice
+# views; the base top's first round and both tops' later rounds read the
+# final slice's (eco7), so they wait for the slice's last step. Run with the
+# gate, since a top's detailed routing cannot share the machine's memory
+# with the slice's.
 set -u
 top=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
