@@ -19,72 +19,47 @@ after its seventh round (run 35), Rev B after its third round (run 37),
 the placed tops, and Rev B of the new RTL at global route (run 40,
 doc/pictures/fecd_revb_5_1_grt.png) are in doc/pictures/.*
 
-**Status: not signed off at this commit.** The core reset changed at
-c6797ad (Interface Specification, section 5.1): rst_n is synchronized on
-both edges, so every core register and control output enters reset at one
-clk edge, and the register side keeps a view of the core reset of its own,
-so that a command written in the first wb_clk_i cycles of a reset is no
-longer lost and STATUS.busy reads 1 from the first wb_clk_i edge. The
-layouts that read SIGNOFF PASS at every level (run 39 at 6e3ed80: S15,
-T20 and T21, runs/16-clean-build-3.rst and runs/17-clean-build-4.rst)
-were built from the RTL before that change. The slice's RTL is unchanged,
-but both tops need new layouts and every level a new sign-off run. Run 40
-(runs/18-core-reset.rst) began that from an empty build folder: it rebuilt
-the slice's base flow equal to run 19 (netlist, SPEF and DEF) and took
-both tops of the new RTL through the clock tree, where sign-off's
-crossings, equivalence and RTL checks pass (T22, T23). Run 41
-(runs/19-new-top-layouts.rst, at bb0209c and 678d862) routed both tops
-of the new RTL to GDS with no routing violation (pictures
-doc/pictures/fecd_base_6_final.png and fecd_revb_base_6_final.png), and
-the reset path check passes on their routed netlists (RP2). Rev B's first round
-(every net routed again) is routed too and reads, in the flow's own
-extraction, hold +2.6 ps at FF, 9 slew pins and one setup endpoint at
--60.1 ps (lane 1's row data into slice 1); sign-off's timing groups,
-read with the base slice's views, agree and give a port skew of 49.2 ps
-against the limit of 50 (T24). The base top's first round was
-stopped in detailed routing, since it could not end within the session.
-Runs 42 and 43 (runs/20-slice-rounds.rst at e99a4c2,
-runs/21-slice-final.rst at a1e15da) rebuilt the slice's seven steps
-equal to runs 22 to 35 and wrote the final slice's views. From e99a4c2 the base top's
-first round and both tops' later rounds read the final slice's views,
-with which the tops are signed off. The tops' later rounds and every
-whole sign-off run of the new layouts have not run. The top-level rows of
-the table below are therefore run 39's, for the RTL before the change.
-The slice's rows hold for this commit as well, since runs 40, 42 and 43
-rebuilt its base flow and seven steps equal to runs 19 to 35; the
-testbench, coverage and mutant rows come from runs B5 and M6 on the new
-RTL, and the slice bench's from SB1 and SB2 at 0745c93.
+**Status: not signed off at this commit.** The RTL (rtl/, frozen at
+c6797ad) synchronizes rst_n on both edges, so that every core register and
+control output enters reset at one clk edge, and gives the register side a
+view of the core reset of its own, so that a command written in the first
+wb_clk_i cycles of a reset stays pending and STATUS.busy reads 1 from the
+first wb_clk_i edge (Interface Specification, section 5.1). No layout of
+this RTL is signed off at any level, and no hand-off view is written from
+one. The layouts that read SIGNOFF PASS at every level (S15, T20 and T21,
+run 39 at 6e3ed80) are of the RTL before c6797ad, whose core reset loses
+such a command, reads STATUS.busy 0 in those cycles and takes rst_n
+unsynchronized into the clk logic: they are not the product, and the
+top-level rows of the table below are theirs.
 
-The testbench checks the new reset at the edges that section 5.1 gives,
-with rst_n falling and rising at random points of a clk cycle, and ends
-its core reset run with seven passes of a snapshot and of STATUS reads in
-the first wb_clk_i cycles of a reset, which fail on the RTL before the
-change. A new own check, `make reset-paths-TOP`, lists every timing path
-from rst_n in a top's netlist, read flat with the slice's and through the
-clear arcs of asynchronous registers, and fails on one that ends at a clk
-register or clock gate other than the synchronizer's first stage. On the
-new synthesis, on both tops of run 40 after the clock tree and on both
-routed base layouts of run 41 it finds the first stage and eight
-register-side endpoints; on the RTL before the change it fails with 391
-clk endpoints (`make reset-paths-selftest`). It has not run on a final
-layout of the new RTL, which does not exist yet.
+`make signoff` builds the layouts of the present RTL from a clean
+checkout (Specification, section 9.4): the slice's base flow and seven
+steps, whose RTL and flow inputs are those of 5366372 and whose pinned
+thread counts make them repeat runs 19 to 35 exactly; each top's base flow
+and three rounds, the base top's first round and both tops' later rounds
+with the final slice's views; then the sign-off runs of the three levels,
+the own checks on the final layouts and the hand-off views. Run again in
+the same build folder, it goes on from the last finished stage. Run 44
+(runs/22-new-build.rst) builds that chain from an empty folder, the
+slice by `make fecd_slice-views` and the tops by scripts/tops_beside.sh
+beside it: the slice's base flow and first three rounds and both tops' base
+layouts are built in the build folder of this machine, each equal to its
+recorded run (runs 19, 22, 25 and 27, and run 41's tops). The slice's
+fourth to seventh steps and its final views, every round of the tops, the
+sign-off runs, the own checks on the final layouts and the hand-off views
+have not run in it.
 
-The signed-off layouts of run 39 replay the history of runs 19 to 37:
-every level built from commit 4742586 in a clean build folder (runs 19 to
-21, runs/09-rebuild.rst), then ECO rounds on its routed database (a first
-round with every net routed again, runs/10-routed-eco.rst, then rounds
-that route only the changed nets among the old wires,
-runs/11-second-round.rst to runs/13-last-rounds.rst), for the slice a
-threshold-voltage step without routing (run 31) and a last round that puts
-the far loads of one long net on a buffer of their own (run 35). `make
-signoff` builds that chain from a clean checkout (section 9.4 of the
-specification), with the thread counts of the recorded runs pinned and
-each top step reading the slice views of the round it was made with, and
-goes on from its last finished stage when run again in the same build
-folder. Run 39 rebuilt every step equal to its recorded run and ended
-with every level at SIGNOFF PASS and every own check passing, in about 10
-hours over two sessions. The slice's steps are unchanged; the tops'
-later rounds were fitted to their old layouts (see Open).
+The testbench checks the reset at the edges that section 5.1 gives, with
+rst_n falling and rising at random points of a clk cycle, and ends its
+core reset run with seven passes of a snapshot and of STATUS reads in the
+first wb_clk_i cycles of a reset, which fail on the RTL before c6797ad.
+`make reset-paths-TOP` lists every timing path from rst_n in a top's
+netlist, read flat with the slice's and through the clear arcs of
+asynchronous registers, and fails on one that ends at a clk register or
+clock gate other than the synchronizer's first stage: it passes on both
+tops' routed base layouts (RP2, the same layouts as run 44's) and fails
+with 391 clk endpoints on the RTL before c6797ad (`make
+reset-paths-selftest`). It has not run on a final layout.
 
 ## Targets and results
 
@@ -155,25 +130,25 @@ Closed in this state of the repository:
   RTL (`make xsim`). `make reset-paths-TOP` (own check, in `make signoff`)
   passes on the new synthesis and fails on the old one (`make
   reset-paths-selftest`).
-- Every level built from one commit (4742586) in a clean build folder, in
-  order, to GDS (runs 19 to 21), then through ECO rounds on the routed
-  database with the extracted parasitics: a first round with every net
-  routed again (runs 22 to 24, `make LEVEL-eco`), rounds that route only
-  the changed nets among the old wires (slice runs 25, 27, 29, 30 and 35,
-  `make fecd_slice-eco2` to `make fecd_slice-eco5` and `make
-  fecd_slice-eco7`; base top runs 26 and 32, `make fecd-eco2` and `make
-  fecd-eco3`; Rev B runs 36 and 37, `make fecd_revb-eco2` and `make
-  fecd_revb-eco3`), each with no routing violation left, and a slice step
-  that swaps threshold voltages on the routed database without routing
-  (run 31, `make fecd_slice-eco6`).
-- Slice sign-off: the whole run on run 35 (S12) reads SIGNOFF PASS, 27
-  checks.
-- Base top sign-off: the whole run on run 32 with the run 35 slice (T17)
-  reads SIGNOFF PASS, 29 checks, `levels`, `drc` and `mutants` among
-  them; flat timing across the hierarchy passes.
-- Rev B sign-off: the whole run on run 37 with the run 35 slice (T18)
-  reads SIGNOFF PASS, 29 checks, `levels`, `drc` and `mutants` among
-  them; flat timing across the hierarchy passes.
+- ECO rounds on the routed database with the extracted parasitics: a
+  first round with every net routed again (`make LEVEL-eco`), rounds that
+  route only the changed nets among the old wires (`make LEVEL-eco2` and
+  `make LEVEL-eco3`, the slice's `make fecd_slice-eco4`, `-eco5` and
+  `-eco7`), and a step that swaps threshold voltages on the routed
+  database without routing (`make fecd_slice-eco6`). The slice's steps
+  (runs 19 and 22 to 35) leave no routing violation.
+- Slice sign-off: the whole runs on the slice's final layout (S12 on run
+  35, S15 on run 39) read SIGNOFF PASS, 27 checks. The slice's RTL and
+  flow inputs are those of 5366372, and its steps repeat those runs
+  exactly (runs 40, 42 and 43; run 44 as far as it has gone).
+- Sign-off of the RTL before c6797ad, which is not the product: the base
+  top (T17 on run 32, T20 on run 39) and Rev B (T18 on run 37, T21 on run
+  39) read SIGNOFF PASS, 29 checks, `levels`, `drc` and `mutants` among
+  them, with the final slice; on those layouts the floorplan check, the
+  scan shift simulation of all 20 chains of each top and flat timing
+  passed. Their rounds' settings are fitted to those layouts and kept in
+  flow/rounds-5366372.mk, which the build does not read; they run at
+  5366372, where they stand in the Makefile.
 - Incremental routing no longer stops on a pin without access (DRT-1231):
   the retry had looked the failing cell up without the backslashes that
   odb keeps in flat names and freed nothing; it now frees the cell's
@@ -190,81 +165,49 @@ Closed in this state of the repository:
   through every chain (`make scan-sim-LEVEL`), four-state reset simulation
   in Icarus (`make xsim`), flat timing across the hierarchy
   (`make flat-timing-TOP`), the floorplan check (`make check-final-LEVEL`),
-  and the slice's pin swap check (`make pin-swaps-fecd_slice`, self-test
-  `make pin-swaps-selftest`). On the final layouts the floorplan check, the
-  scan shift simulation and the pin swap check (122 swaps, each keeping
-  its cell's function) pass on the slice (run 35); the floorplan check
-  (utilization 69.5%, SLVT 4.5%, widest channel 9.98 um), the scan shift
-  simulation of all 20 chains and flat timing pass on the base top (run
-  32 with run 35); on Rev B (run 37 with run 35) the floorplan check
-  (utilization 71.8%, SLVT 4.2%, pins and macros at the base's
-  coordinates), the scan shift simulation of all 20 chains and flat
-  timing pass.
+  the reset path check (`make reset-paths-TOP`) and the slice's pin swap
+  check (`make pin-swaps-fecd_slice`, self-test `make pin-swaps-selftest`).
+  On the slice's final layout (run 35) the floorplan check, the scan shift
+  simulation and the pin swap check (122 swaps, each keeping its cell's
+  function) pass.
 - `make signoff` (the slice, then the two tops side by side, then the
   sign-off runs one at a time, the slice's first, the base top's beside
   the own checks, then the hand-off views), which goes on from the last
   finished stage when run again in the same build folder, and `make
-  handoff`. Run 39 built every level with it from an empty build folder
-  and a clean checkout, each step equal to its recorded run, and its last
-  invocation (6e3ed80) ended with SIGNOFF PASS at every level (S15, T20,
-  T21) and every own check passing: the floorplan check of the three
-  levels, the scan shift simulation of all chains (4 at the slice, 20 at
-  each top), the pin swap check (122 swaps), flat timing of both tops
-  (+4.3 ps setup, hold +8.2 ps at FF) and the four-state reset
-  simulation (runs/17-clean-build-4.rst).
+  handoff`. On the RTL before c6797ad it built every level from an empty
+  build folder, each step equal to its recorded run, and ended with
+  SIGNOFF PASS at every level and every own check passing (run 39).
 
-Open (signoff/pending is empty: every sign-off item of the three levels
-passed in S15, T20 and T21 on run 39, before the RTL change):
-- No level is signed off on the RTL of c6797ad. Both tops are routed
-  (run 41) and Rev B has taken its first round (one setup endpoint
-  at -60.1 ps and 9 slew pins left in the flow's read); the base top's
-  first round was stopped in detailed routing in run 41; it and both tops'
-  later rounds read the final slice's views, which run 43 wrote, and have
-  not run.
-  The scan shift simulation, flat timing, the reset path check and
-  sign-off of the new final layouts wait for the tops' rounds. The first round now takes its balancing
-  target only from branches of two port registers or more (678d862):
-  with a single late register setting it, Rev B's lane 0 was delayed by
-  two stages and its row registers into slice 0 fell to -48.2 ps. The
-  round settings fitted to the layouts of 5366372 (pins freed ahead of
-  routing, branch stages taken out of north2 and lane1, Rev B's
-  hold-only third round, the base top's unscaled second round and the
-  slice views each top step read) are kept in flow/rounds-5366372.mk,
-  which the build does not read; they run at commit 5366372, where they
-  stand in the Makefile. The new layouts' later rounds take generic
-  settings until their own reads call for more: a trial second round on
-  Rev B with the base slice views (run 42, not kept) repaired the row
-  data endpoint but left slice 0's scan_in[0] at -36.2 ps in its own
-  scaled estimate, where the plain estimate reads +48.5 ps; run 43 traced
-  the difference to a long net of the path that the resizer estimated
-  again but that the round leaves routed as it was, so the figure is not
-  the routed one (runs/21-slice-final.rst), which the real round must
-  show.
-- This machine routes about 3.5 times slower than run 39's: the slice's
-  base detailed routing took 2 hours 13 minutes, its first and second
-  rounds' 2 hours 0 minutes and 1 hour 34 minutes, and each top's about 2
-  hours, and a slice routing cannot share the memory with a top's; the
-  slice's seven steps took three sessions (runs 40, 42 and 43, the later
-  routed rounds from the third on 1 hour 2 minutes to 1 hour 13 minutes
-  of detailed routing each), and the tops'
-  rounds and the sign-off runs need at least two more.
-- `make signoff` has reached its end only in pieces: run 39's chain (the
-  slice's base flow and seven steps, each top's base flow and three
-  rounds, the sign-off runs) took about 10.5 hours of machine time over two
-  sessions, in five invocations of `make signoff` in the same build
-  folder, with the tops' rounds run beside the slice's by their own
-  targets and the routing gate (runs/16-clean-build-3.rst and
-  runs/17-clean-build-4.rst), and no single invocation has run from an
-  empty folder to the end. scripts/tops_beside.sh, which puts those
-  commands together, has not run as one piece. Two orders of the sign-off
-  runs were tried and failed in run 39, and are recorded there: each
-  level's sign-off as soon as its views were made (a top's sign-off run
-  beside Rev B's detailed routing ran the machine out of memory), and the
-  slice's sign-off beside the base top's (the top's check `levels` found
-  the slice's run folder emptied).
+Open (signoff/pending is empty: its items are those of the RTL before
+c6797ad, every one of which passed in S15, T20 and T21):
+- No level is signed off on the RTL of c6797ad, and no hand-off view is
+  written from its layouts. Run 44 has built the slice's base flow and
+  first three rounds and both tops' base layouts; left are the slice's
+  fourth to seventh steps and final views, every round of both tops, the
+  sign-off runs of the three levels, the reset path check, the scan shift
+  simulation, flat timing and the floorplan check on the final layouts,
+  and the hand-off views.
+- The tops' rounds take the Makefile's generic settings until their own
+  reads call for more. Earlier builds of the same base layouts showed
+  what they may meet: Rev B's first round, routed with the base slice's
+  views, left one setup endpoint at -60.1 ps (lane 1's row data into slice
+  1), 9 slew pins and a port skew of 49.2 ps against the limit of 50
+  (T24); a trial second round's own estimate put slice 0's scan_in[0] at
+  -36.2 ps where the extraction reads +48.5 ps, from a net that the
+  resizer estimated again but that the round does not route again
+  (runs/21-slice-final.rst). Only the routed round shows which holds.
+- The chain is longer than a session: on this machine the slice's base
+  detailed routing takes 56 minutes at 10 threads and its rounds' up to an
+  hour, each top's about an hour, and a slice routing cannot share the
+  memory with a top's. `make signoff` has reached its end only on the RTL
+  before c6797ad, in five invocations over two sessions in one build
+  folder (run 39), where two orders of the sign-off runs failed (a top's
+  sign-off run beside Rev B's detailed routing ran out of memory; the
+  slice's sign-off beside the base top's emptied the folder that the
+  top's check `levels` reads).
 - A build folder lives only as long as its machine: the loss of a
-  machine takes every finished stage with it (run 38), and a chain
-  longer than a session then starts again from an empty folder.
+  machine takes every finished stage with it (runs 38 and 44), and a
+  chain longer than a session then starts again from an empty folder.
 - A session that ends in the middle of a flow step can leave a
   half-written file with a fresh date, which make would take as
   finished; the Makefile now deletes the target of a recipe that fails
@@ -289,8 +232,8 @@ passed in S15, T20 and T21 on run 39, before the RTL change):
   before routing and -17.7 ps after (T18a), and its third round repaired hold
   with unscaled estimates.
 - Margins are thin where sign-off passes: the slice has +4.0 ps of setup
-  and +3.2 ps of hold at FF, and each slice round's detailed routing takes
-  about 26 minutes and 29 GB however few nets change.
+  and +3.2 ps of hold at FF, and each slice round's detailed routing
+  checks the whole slice and takes about 29 GB however few nets change.
 - DECODERS 4 is checked only by the slice bench, on the RTL: sign-off's
   bench, coverage and mutants run the built DECODERS 3 (coverage excludes
   the DECODERS 4 arms), and no netlist and no top has DECODERS 4. Of the
@@ -359,13 +302,15 @@ finished stage. Flow steps started by hand beside one another can share the
 machine's 47 GB through `python3 scripts/drgate.py`, which holds each
 detailed routing stopped at its start until those running leave room for
 it (slice 30 GB, top 19 GB, 40 GB in all); `make signoff` does not use it.
-`scripts/tops_beside.sh TOP`, started beside `make signoff` and the gate,
-runs each of a top's steps by the Makefile's own commands as soon as the
-slice views it reads are made, so that the tops' rounds go on beside the
-slice's; `make signoff` then finds them made. Its steps must end before
-`make signoff` has built the slice, or `make signoff` starts the same
-target beside them; Rev B's third round, which reads the final slice, is
-left to `make signoff`. The gate counts detailed routings only: a top's
+`scripts/tops_beside.sh TOP`, started beside the slice's chain and the
+gate, runs each of a top's steps by the Makefile's own commands as soon as
+the slice views it reads are made: the base flows and Rev B's first round
+go on beside the slice's rounds, and every other round waits for the final
+slice's views. Beside `make fecd_slice-views` it carries both tops to their
+last rounds, and a later `make signoff` finds them made; beside `make
+signoff` itself, whose top steps start once the slice is built, it would
+start the same targets twice, so there it serves only the steps that read
+the base slice's views. The gate counts detailed routings only: a top's
 sign-off run (about 14 GB) beside a top's routing ran the machine out of
 memory in run 39, and `make signoff` starts its sign-off runs, one at a
 time, only once both tops are built.
